@@ -26,7 +26,7 @@ Dot product
 
 For query q and key k the 32 products are
 (-1)^(sq+sk) x Mq x Mk x 2^(Eq+Ek-2), in units of 2^-18.
-Each fits in 36 bits, and their sum D fits in a signed 42-bit integer, so the dot product is exact.
+Each has a magnitude below 2^36, and their sum D fits in a signed 42-bit integer, so the dot product is exact.
 
 Score, bias and running maximum
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -74,7 +74,7 @@ With g = min(h, 31):
     first key:   a = t,              l = p
     later keys:  a = (a >>> g) + t,  l = (l >> g) + p
 
-The lanes never overflow, since their magnitude stays below 128 x 448 x 2^15 = 1,879,048,192, and l lies in 1024 to 262,144.
+The lanes never overflow, since their magnitude is at most 128 x 448 x 2^15 = 1,879,048,192, and l lies in 1024 to 262,144.
 
 Output
 ~~~~~~
@@ -82,3 +82,96 @@ Output
 Each output is o = a / (16 l), rounded once to BF16 with round to nearest, ties to even.
 A lane of 0 gives +0.0 (0x0000).
 Every other value has a magnitude between 2^-22 and 2^17, so the result is always a normal BF16 number, and no infinity or NaN can occur.
+
+Pipeline and throughput
+-----------------------
+
+A pipe computes one score per cycle, with the keys in the inner loop.
+Query i takes 128 consecutive cycles against keys 0 to 127, and the next query follows at once, also across a window boundary.
+Each cycle the pipe reads one K word and one V word (two 128-bit macros each).
+The Q word is read once per query and held for its 128 keys.
+
+The stages, in order:
+
+- K address and bias row address
+- K word and bias row out of the SRAMs, into registers beside the logic
+- 32 exact products, then the carry-save tree and the 42-bit sum
+- scaling by ``SCORE_SCALE`` with rounding and saturation
+- 15-way bias select, then the saturating add
+- running maximum, a one-cycle loop on 9-bit integers
+- d, exp2 table and interpolation, probability
+- P·V products and shifts, then the accumulate, a one-cycle loop per lane
+- hold register at the end of each query, and the normalizer, which has the next query's 128 cycles for 32 divides
+
+The V read is issued late, so that each V word meets its probability without a 256-bit delay line.
+Everything ahead of the two loops is feed-forward and pipelined as timing needs.
+
+The memories are single-port.
+A write of the next window into a K or V macro takes that macro for one cycle, and the whole read pipeline of that pipe holds for that cycle.
+A Q write holds it only when it meets a Q read.
+The stage registers are clock-gated by stage group, so a hold costs no multiplexers.
+Budget per head per window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - cycles
+   * - scores, 128 x 128
+     - 16,384
+   * - K and V writes of the next window
+     - 256 at most
+   * - Q writes that meet a Q read
+     - 128 at most
+   * - window change, fill and drain
+     - under 40
+   * - total
+     - under 16,808, against 17,000
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - per pipe
+     - organization
+   * - Q, K, V
+     - ``fakeram_256x128`` (16.72 x 84.0 um)
+     - 6
+     - address {buffer, token index}; dimensions 0-15 in the low macro, 16-31 in the high one
+   * - bias
+     - ``fakeram7_64x256`` (33.25 x 46.8 um)
+     - 1
+     - address (dt + 1) x 15 + (dh + 7), 45 rows used; entry dw + 7 in bits 16(dw+7)+15 to 16(dw+7); bits 255:240 written 0
+
+The macros sit behind the wrappers ``sram_256x128`` and ``sram_64x256``.
+Their shipped simulation models are replaced by our own (the 64x256 has only a stub, and the 256x128 model ORs writes).
+A read returns the word after the clock edge, and the output holds through a write and while the macro is idle, which the hold scheme relies on.
+The Liberty of both macros is one typical view, so the 10% derate of typical-only views applies, and timing figures that rest on it are estimates.
+
+Every SRAM input (address, data, write enable, chip enable) is launched from a flip-flop placed beside its macro, with no logic in between.
+That gives the 50 ps hold of the macros a clean path to repair at FF, and keeps the read address path short.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` drives the pipes, the bus spine and every SRAM.
+``ctl_clk`` drives the register slave.
+The two come from one source with aligned rising edges, so every crossing between them is a synchronous single-cycle path timed at the 714 ps edge pair.
+Configuration flip-flops on ``ctl_clk`` feed the core directly, and the core's sticky errors, status and acknowledges feed the slave directly.
+The four-phase handshakes for error clears and bias commits exist so that neither the 2:1 ratio nor a reset of one side loses or invents an event.
+The core's acknowledge flip-flop is reset one ``clk`` cycle after the rest of the core, so that an acknowledge is always seen by a ``ctl_clk`` edge before the core reset clears it.
+
+Both trees are built to the same insertion delay, at most 380 ps, with at most 60 ps of skew over every sink, SRAM clock pins included.
+The SRAM clock pins are taken off the net before the tree is built and hung on the register tree afterwards, because the tree builder otherwise puts them on a separate macro tree that is clocked far earlier than the flip-flops.
+
+Each reset passes through two flip-flops on its own clock for assertion and release, and the flip-flops after them reset synchronously, since ASAP7's scan flip-flops have no asynchronous reset.
+In ``shift`` both clock ports run at 100 MHz, ``scan_en`` and ``scan_mode`` are 1, the reset synchronizers are bypassed and the clock gates are open.
+In ``func`` both scan inputs are 0 by case analysis.
+
+Scan uses 16 chains, each in one clock domain: 15 on ``clk`` with lengths within 10% of each other, and one shorter chain on ``ctl_clk``.
+Flip-flops are swapped to scan flip-flops after the floorplan, and chains are stitched by placement after the first global placement.
+No chain ends on a synchronizer's first stage.

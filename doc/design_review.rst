@@ -1,0 +1,100 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan.
+They worked concrete cases through it and reported faults with a failing case.
+A second round of cases on the plan came later.
+Every case below was checked against the plan, and the plan was changed as stated.
+The test or run named in the last column covers it.
+Testbench runs are named by their plusargs (``test=...``).
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - Every instance resets to the same head numbers, and the head was sampled only at window start, after the window's beats had been captured. Instance 2 then takes heads 0 and 1 and labels head 0's results as head 4.
+     - The tap matches on the live ``PIPE_HEAD``, which can be written only while the pipe is disabled. Each window buffer records the head that it was filled for, and its results carry it.
+     - ``test=bringup`` (distinct heads, first window checked); ``test=regs`` (write while enabled gives SLVERR and no change)
+   * - R2
+     - high
+     - Completing a window by counting beats lets one dropped beat shift every later window silently.
+     - Each kind arrives in index order and the tap checks every index. A mismatch sets the sequence error, discards the partial window and waits for the next window.
+     - ``test=seqerr``; ``test=resets`` (core reset of the feeding side mid-window)
+   * - R3
+     - medium
+     - Core events sent to the control side as pulses are lost at the 2:1 ratio, and a control reset after an odd number of commit toggles invents a commit.
+     - Sticky errors are held in the core domain and read as levels. Clears and commits cross by four-phase request and acknowledge, and the response follows the acknowledgement.
+     - ``test=overrun`` (NaN events in consecutive cycles); ``test=resets`` (control reset after an odd number of commits, core reset during a commit)
+   * - R4
+     - medium
+     - An exact P·V lane needs 38 bits, so "exact" in 32 bits gave the model and the RTL no shared rule.
+     - Lanes are signed 32-bit with 15 fraction bits, each product is truncated toward minus infinity, and the rescale is an arithmetic shift saturating at 31.
+     - ``test=directed`` (V at 448 with equal scores, V at the smallest subnormal)
+   * - R5
+     - medium
+     - With p in Q0.12 a key at the integer maximum gives 4096, which wraps to 0, and l can become 0.
+     - Probabilities are unsigned Q1.11, and the key that sets the maximum gives at least 1024.
+     - ``test=directed`` (all scores 0.0, integer scores at the maximum)
+   * - R6
+     - medium
+     - A bias table load takes over 1,350 core cycles, far more than the gap between windows, so commits change the last window of one layer or the first of the next.
+     - A hold bit per pipe finishes the window and starts no other. Bias commits and ``SCORE_SCALE`` writes are accepted only while the pipe is idle.
+     - ``test=layer`` (hold, load, release, bit-exact across the change); ``test=regs`` (commit while busy gives SLVERR)
+   * - R7
+     - medium
+     - Clocking the SRAMs early to save hold cells fails hold at FF and spends the skew budget.
+     - The skew limit covers every sink, SRAM clock pins included. SRAM inputs are launched from flip-flops beside each macro and get hold cells at FF.
+     - sign-off hold at FF; the insertion and skew script over all sinks
+   * - R8
+     - medium
+     - About 400 ``ctl_clk`` flip-flops against over 9,000 on ``clk`` cannot make 16 single-domain chains within 10% of each other.
+     - Fifteen ``clk`` chains within 10% of each other and one shorter ``ctl_clk`` chain.
+     - the floorplan and scan check; the scan shift simulation
+   * - R9
+     - medium
+     - A feeder paced at 17,000 cycles makes any passing design print 17,000.
+     - The workload's feeder sends window n+2 of a head when that head's last result beat of window n appears, and the interval is measured between first result beats.
+     - ``test=workload`` (``FIGURE window_cycles``)
+   * - R10
+     - none
+     - The output budget computed from the ideal clock edge left 44 ps after 380 ps of insertion.
+     - Port delays count from the mean clock arrival at the registers, so insertion cancels. What remains is hold at the west inputs with a 0 ps minimum delay, budgeted at about 1,000 hold cells.
+     - sign-off port budgets; the array check at SS and FF from the Liberty models
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - The feeder sends Q0-127, K0-127 and V0-127 of a window. K60 is lost, the tap waits for index 0 of each kind, takes V0-127 of the same window and completes the buffer with Q and K of the next one. Every later window pairs V of one window with Q and K of the next.
+     - Q index 0 is the first beat of every window and a head's windows do not overlap. After an error, an overrun, a reset or an enable the tap ignores every kind until Q index 0. An early Q index 0 reports a sequence error and restarts the window.
+     - ``test=seqerr`` (K60 lost with the kinds sent in blocks, and an early Q index 0)
+   * - S2
+     - medium
+     - A control reset alone in mid-window returns ``SCORE_SCALE``, ``PIPE_HEAD`` and the enable to 0 while the core runs, so the rest of the window is computed with another scale or cut short.
+     - The engine copies ``SCORE_SCALE`` at window start and each buffer records its head. A control reset acts as a disable: the window being computed finishes with its copy, buffered tokens are discarded and no other window starts.
+     - ``test=resets`` (control reset alone mid-window)
+   * - S3
+     - medium
+     - Reset asserted asynchronously reaches synchronously reset flip-flops inside their setup window, so part of a result beat can clear while the rest is forwarded, and a running neighbour takes a corrupted beat.
+     - Assertion and release both pass through the synchronizer's two flip-flops, so every functional flip-flop sees the reset change after a clock edge on a timed path. The minimum reset lengths include these cycles.
+     - ``test=resets`` (core reset mid-traffic, beats at the east edge whole or idle); sign-off timing of the reset paths
