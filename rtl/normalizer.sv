@@ -1,0 +1,207 @@
+// Division of each lane by the normalizer sum, rounded once to BF16.
+module normalizer (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         test_enable,
+  input  logic         hold_valid,
+  input  logic [1023:0] hold_lanes,
+  input  logic [18:0]  hold_sum,
+  input  logic [6:0]   hold_qidx,
+  input  logic [2:0]   hold_head,
+  output logic         res_valid,
+  output logic [2:0]   res_head,
+  output logic [6:0]   res_index,
+  output logic         res_half,
+  output logic [255:0] res_data
+);
+
+  localparam int ENGINES = 4;
+  localparam int ROUNDS = 8;
+  localparam int QUOTIENT_BITS = 10;
+
+  // SEQUENCE
+  // A round takes a cycle to select, one to align and ten to divide. Engine e
+  // divides lane 4r+e in round r, so rounds 0 to 3 give the half 0 beat.
+  localparam logic [3:0] LAST_STEP = 4'(QUOTIENT_BITS + 1);
+
+  logic       active;
+  logic [2:0] round;
+  logic [7:0] round_select;        // one-hot round, for the lane select
+  logic [3:0] step;
+  logic       select;
+  logic       align;
+  logic       pack;
+  logic [2:0] pack_round;
+
+  assign select = active & (step == 4'd0);
+  assign align = active & (step == 4'd1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active <= 1'b0;
+      round <= 3'd0;
+      round_select <= 8'd0;
+      step <= 4'd0;
+      pack <= 1'b0;
+      res_valid <= 1'b0;
+    end else begin
+      pack <= active & (step == LAST_STEP);
+      res_valid <= pack & (pack_round[1:0] == 2'd3);
+      if (hold_valid) begin
+        active <= 1'b1;
+        round <= 3'd0;
+        round_select <= 8'd1;
+        step <= 4'd0;
+      end else if (active) begin
+        if (step == LAST_STEP) begin
+          step <= 4'd0;
+          round <= round + 3'd1;
+          round_select <= {round_select[6:0], 1'b0};
+          if (round == 3'(ROUNDS - 1)) begin
+            active <= 1'b0;
+          end
+        end else begin
+          step <= step + 4'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (active & (step == LAST_STEP)) begin
+      pack_round <= round;
+    end
+  end
+
+  // DIVISOR
+  logic [4:0]  sum_top;
+  logic [30:0] divisor;
+  logic [4:0]  divisor_top;
+
+  always_comb begin
+    sum_top = 5'd0;
+    for (int b = 0; b < 19; b++) begin
+      if (hold_sum[b]) begin
+        sum_top = 5'(b);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (select & (round == 3'd0)) begin
+      divisor <= 31'(hold_sum) << (5'd30 - sum_top);
+      divisor_top <= sum_top;
+    end
+  end
+
+  // ENGINES
+  logic [15:0] result [ENGINES];
+
+  for (genvar e = 0; e < ENGINES; e++) begin : engine
+    logic signed [31:0] lane;
+    logic [30:0]        magnitude;
+    logic               sign;
+    logic [4:0]         top;
+    logic [31:0]        remainder;
+    logic [32:0]        difference;
+    logic [QUOTIENT_BITS-1:0] quotient;
+    logic               lane_sign;
+    logic               lane_zero;
+    logic [4:0]         lane_top;
+
+    // lane select and magnitude
+    always_comb begin
+      lane = '0;
+      for (int r = 0; r < ROUNDS; r++) begin
+        lane = lane | ({32{round_select[r]}} & hold_lanes[32*(ENGINES*r + e) +: 32]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (select) begin
+        magnitude <= lane[31] ? 31'(-lane) : lane[30:0];
+        sign <= lane[31];
+      end
+    end
+
+    always_comb begin
+      top = 5'd0;
+      for (int b = 0; b < 31; b++) begin
+        if (magnitude[b]) begin
+          top = 5'(b);
+        end
+      end
+    end
+
+    assign difference = {1'b0, remainder} - {2'b00, divisor};
+
+    // restoring divide, one quotient bit per cycle
+    always_ff @(posedge clk) begin
+      if (align) begin
+        remainder <= 32'(magnitude << (5'd30 - top));
+        lane_sign <= sign;
+        lane_zero <= (magnitude == 31'd0);
+        lane_top <= top;
+      end else if (active & !select) begin
+        if (!difference[32]) begin
+          remainder <= difference[31:0] << 1;
+        end else begin
+          remainder <= remainder << 1;
+        end
+        quotient <= {quotient[QUOTIENT_BITS-2:0], !difference[32]};
+      end
+    end
+
+    // round to nearest even
+    logic       integer_bit;
+    logic [6:0] fraction;
+    logic       guard;
+    logic       sticky;
+    logic       round_up;
+    logic [7:0] rounded;
+    logic [7:0] exponent;
+
+    assign integer_bit = quotient[QUOTIENT_BITS-1];
+    assign fraction = integer_bit ? quotient[8:2] : quotient[7:1];
+    assign guard = integer_bit ? quotient[1] : quotient[0];
+    assign sticky = (integer_bit & quotient[0]) | (remainder != 32'd0);
+    assign round_up = guard & (sticky | fraction[0]);
+    assign rounded = {1'b0, fraction} + 8'(round_up);
+    assign exponent = 8'd123 + 8'(lane_top) - 8'(divisor_top) - 8'(!integer_bit) + 8'(rounded[7]);
+
+    always_comb begin
+      if (lane_zero) begin
+        result[e] = 16'h0000;
+      end else begin
+        result[e] = {lane_sign, exponent, rounded[6:0]};
+      end
+    end
+  end
+
+  // RESULT BEAT
+  logic clk_result;
+
+  clock_gate gate_result (
+    .clk        (clk),
+    .enable     (pack),
+    .test_enable(test_enable),
+    .gated_clk  (clk_result)
+  );
+
+  always_ff @(posedge clk_result) begin
+    for (int s = 0; s < 4; s++) begin
+      if (pack_round[1:0] == 2'(s)) begin
+        for (int e = 0; e < ENGINES; e++) begin
+          res_data[16*(ENGINES*s + e) +: 16] <= result[e];
+        end
+      end
+    end
+    res_half <= pack_round[2];
+  end
+
+  // The hold registers change only at the end of the next query, at least
+  // 128 cycles on, so both beats take their head and index from them.
+  assign res_head = hold_head;
+  assign res_index = hold_qidx;
+
+endmodule
