@@ -1,0 +1,29 @@
+source $::env(FLOW_DIR)/setup.tcl
+load_stage 5_route 1
+
+# FILL
+# Only filler cells go in after routing, since decap cells can break spacing to
+# the wires already drawn. Each threshold has its own fillers to match the
+# implant of its neighbours.
+set fillers {}
+foreach vt [lsort -unique [concat $::env(VT_LIST) $::env(CLOCK_VT)]] {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# VIEWS
+save_stage 6_final
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_* $fillers] $build/6_final.v
+write_sdc $build/6_final.sdc
+
+# PARASITICS AND TIMING
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+# The constraints pick their reference register by the extracted clock arrival,
+# and a load set after the parasitics is only timed once they are read again.
+read_constraints 1
+read_spef $build/6_final.spef
+report_stage 6_final

@@ -1,0 +1,77 @@
+source $::env(FLOW_DIR)/setup.tcl
+load_stage 2_grid
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_llx [ord::dbu_to_microns [$core xMin]]
+set core_urx [ord::dbu_to_microns [$core xMax]]
+set core_lly [ord::dbu_to_microns [$core yMin]]
+set core_ury [ord::dbu_to_microns [$core yMax]]
+
+# REGIONS
+# The west, middle and east registers of the bus spine keep to columns at the
+# west edge, the centre and the east edge, level with the bus pins. The columns
+# take other cells as well. Each pipe finds its own half by its macros, which
+# holds all but about 3% of its registers there, so the pipes need no region.
+set middle_y [expr {($core_lly + $core_ury) / 2}]
+set band_bottom $core_lly
+set band_top $core_ury
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set top [ord::dbu_to_microns [$box yMax]]
+  set bottom [ord::dbu_to_microns [$box yMin]]
+  if {$top < $middle_y} {
+    set band_bottom [expr {max($band_bottom, $top)}]
+  } else {
+    set band_top [expr {min($band_top, $bottom)}]
+  }
+}
+set column_width 8.0
+set centre_x [expr {($core_llx + $core_urx) / 2}]
+
+proc add_region {name llx lly urx ury pattern} {
+  global block
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [ord::microns_to_dbu $llx] [ord::microns_to_dbu $lly] \
+    [ord::microns_to_dbu $urx] [ord::microns_to_dbu $ury]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [string map {\\ ""} [$inst getName]]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "REGION $name: $members cells"
+}
+
+add_region spine_west $core_llx $band_bottom [expr {$core_llx + $column_width}] $band_top \
+  {^u_spine\.(tok|res)_west_}
+add_region spine_middle [expr {$centre_x - $column_width / 2}] $band_bottom \
+  [expr {$centre_x + $column_width / 2}] $band_top {^u_spine\.(tok|res)_middle_}
+add_region spine_east [expr {$core_urx - $column_width}] $band_bottom $core_urx $band_top \
+  {^u_spine\.(tok|res)_east_}
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density 0.65
+
+# SCAN CHAINS
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# REPAIR AND LEGALIZATION
+buffer_ports
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+save_stage 3_place
+
+# REPORTS
+estimate_parasitics -placement
+report_stage 3_place

@@ -1,0 +1,27 @@
+source $::env(FLOW_DIR)/setup.tcl
+load_stage 4_cts 1
+
+# LAYERS
+# Signals stay on M2 to M7, clocks on M4 to M7. M8 and M9 carry the supply mesh.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# GLOBAL ROUTE
+global_route -congestion_iterations 50 \
+  -congestion_report_file $build/reports/5_global_congestion.rpt
+estimate_parasitics -global_routing
+read_constraints 1
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+save_stage 5_1_global
+report_stage 5_1_global
+
+# DETAILED ROUTE
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+  -output_drc $build/reports/5_route_drc.rpt
+check_antennas
+save_stage 5_route
