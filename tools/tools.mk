@@ -1,0 +1,87 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+# TOOL COMMANDS
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
+
+THREADS ?= 4
+VT_LIST ?= L R
+NETLIST ?= build/syn/synth.v
+SYN_DIR = $(patsubst %/,%,$(dir $(NETLIST)))
+SYN_SDC ?= constraints/func.sdc
+SYN_EFFORT ?= medium
+RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
+TOP ?= cisticola_attn
+
+.PHONY: synth-report equiv bench xcheck
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# SYNTHESIS
+# The RTL is copied first, so that the netlist and the equivalence reference come from the same text even
+# while the sources are being edited.
+SYN_RTL = $(addprefix $(SYN_DIR)/,$(RTL_FILES))
+
+$(NETLIST): tools/synth.tcl $(RTL_FILES) $(SYN_SDC) constraints/common.sdc
+	rm -rf $(SYN_DIR)/rtl
+	mkdir -p $(SYN_DIR)/rtl
+	cp $(RTL_FILES) $(SYN_DIR)/rtl/
+	SYN_TOP=$(TOP) SYN_OUT=$(SYN_DIR) SYN_THREADS=$(THREADS) SYN_EFFORT=$(SYN_EFFORT) VT_LIST="$(VT_LIST)" \
+	SYN_SDC=$(SYN_SDC) SYN_FILES="$(SYN_RTL)" \
+	$(SYNTH) tools/synth.tcl 2>&1 | tee $(SYN_DIR)/synth.log
+
+synth-report: $(NETLIST)
+	@cat $(SYN_DIR)/synth_counts.txt $(SYN_DIR)/synth_results.txt
+
+# EQUIVALENCE
+# The checker refuses inputs in its working folder and paths through links, so it runs in the real build
+# folder with its inputs one level below. With EQ_SCAN=1 (a netlist with stitched chains) scan_en is held
+# at 0 and scan_out is taken off both designs, since the chains are not in the RTL.
+EQ_NETLIST ?= $(NETLIST)
+EQ_SCAN ?= 0
+EQ_DIR = $(or $(realpath $(SYN_DIR)),$(error $(SYN_DIR) does not exist))/equiv
+EQ_INPUTS = $(EQ_DIR)/inputs
+EQ_LIBS = $(foreach vt,$(VT_LIST),$(foreach group,SEQ_$(vt)VT_SS_nldm_220123.lib INVBUF_$(vt)VT_SS_nldm_220122.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz AO_$(vt)VT_SS_nldm_211120.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))) \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
+EQ_REMOVED = $(if $(filter 1,$(EQ_SCAN)),--remove-port scan_out)
+
+equiv: $(NETLIST) $(EQ_NETLIST)
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_INPUTS)
+	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBS)) $(EQ_REMOVED) \
+	  --findings $(EQ_INPUTS)/ref.findings -o $(EQ_INPUTS)/ref.v $(abspath $(SYN_RTL)) 2>&1 | tee $(EQ_DIR)/ref.log
+	$(if $(filter 1,$(EQ_SCAN)),python3 tools/eqcheck/drop_port.py $(EQ_NETLIST) $(EQ_INPUTS)/synth.v $(TOP) scan_out,cp $(EQ_NETLIST) $(EQ_INPUTS)/synth.v)
+	cp -r $(SYN_DIR)/stages $(EQ_INPUTS)/stages
+	sed -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))|" tools/eqcheck/job.yaml > $(EQ_DIR)/job.yaml
+	$(if $(filter 1,$(EQ_SCAN)),echo 'constants: {scan_en: 0}' >> $(EQ_DIR)/job.yaml)
+	cd $(EQ_DIR) && /usr/bin/time -f 'wall %e s, peak %M kB' $(EQUIV) --config job.yaml 2>&1 | tee $(EQ_DIR)/equiv.log
+
+# SIMULATION
+SIM_DIR ?= build/sim
+ICG_MODEL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+FOUR_STATE_SIM ?= $(SIM) sim --top xcheck_tb --seed 1
+
+# Each run of the testbench takes one entry of the design's plusargs, and passes on its last line alone.
+bench:
+	@mkdir -p $(SIM_DIR)
+	printf '%s\n' $(BENCH_FILES) $(RTL_FILES) $(ICG_MODEL) > $(SIM_DIR)/bench.f
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | { \
+	  failed=0; \
+	  while read -r arguments; do \
+	    log=$(SIM_DIR)/$$(echo $$arguments | tr -c 'a-zA-Z0-9\n' _).log; \
+	    $(SIM) sim -f $(SIM_DIR)/bench.f --top $(BENCH_TOP) --seed 1 $$arguments < /dev/null > $$log 2>&1; \
+	    status=$$?; \
+	    printf '%-28s %s (exit %d)\n' "$$arguments" "$$(tail -n 1 $$log)" $$status; \
+	    if [ $$status -ne 0 ] || ! tail -n 1 $$log | grep -qx 'BENCH PASS'; then failed=1; fi; \
+	  done; \
+	  exit $$failed; }
+
+xcheck:
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" RTL_FILES="$(RTL_FILES)" bash tests/xcheck.sh
