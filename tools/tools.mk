@@ -25,7 +25,7 @@ space := $(empty) $(empty)
 # SYNTHESIS
 # The RTL is copied first, so that the netlist and the equivalence reference come from the same text even
 # while the sources are being edited.
-SYN_RTL = $(addprefix $(SYN_DIR)/,$(RTL_FILES))
+SYN_RTL = $(addprefix $(SYN_DIR)/rtl/,$(notdir $(RTL_FILES)))
 
 $(NETLIST): tools/synth.tcl $(RTL_FILES) $(SYN_SDC) constraints/common.sdc
 	rm -rf $(SYN_DIR)/rtl
