@@ -195,6 +195,7 @@ module tb;
     string directory;
     int    count;
     int    table_number;
+    int    nan_windows;
     directory = {"tests/cases/", name, "/"};
     windows_file[0] = 16'hFFFF;
     $readmemh({directory, "windows.hex"}, windows_file);
@@ -253,7 +254,9 @@ module tb;
     for (int pipe = 0; pipe < 2; pipe++) begin
       if (pipe_table[pipe] >= 0 && pipe_table[pipe] / 256 == slot) pipe_table[pipe] = -1;
     end
-    $display("case %s: %0d windows", name, count);
+    nan_windows = 0;
+    for (int w = 0; w < count; w++) nan_windows = nan_windows + int'(window_nan[slot][w]);
+    $display("case %s: %0d windows, %0d with NaN inputs", name, count, nan_windows);
   endtask
 
   // TOKEN FEEDER
@@ -325,7 +328,7 @@ module tb;
     return beat;
   endfunction
 
-  // Beats are queued in a legal order; drop_from..drop_to (positions in that order) are left out, and stop_after ends the window early.
+  // Beats are queued in a legal order. Positions drop_from to drop_to of that order are left out, and stop_after ends the window early.
   task automatic push_window(input int head, input int slot, input int window, input int order,
                              input int drop_from = -1, input int drop_to = -1, input int stop_after = 384);
     int next_index [0:2];
@@ -404,6 +407,9 @@ module tb;
   int windows_done [0:7];
   int windows_checked;
   int first_edge [0:7][0:MAX_SEEN-1];
+  int last_result_head;                         // head of the last beat this instance placed
+  int alternation_previous;
+  int alternation_left;                         // beats that must alternate between the pipes
 
   function automatic void expect_window(input int head, input int slot, input int window);
     expect_queue[head].push_back(slot * 65536 + window);
@@ -429,6 +435,12 @@ module tb;
     logic [255:0] expected;
     head = int'(beat.head);
     position = 2 * int'(beat.index) + int'(beat.half);
+    if (alternation_left > 0) begin
+      if (head == alternation_previous) fail($sformatf("head %0d served twice in a row with both result queues full", head));
+      alternation_previous = head;
+      alternation_left = alternation_left - 1;
+    end
+    last_result_head = head;
     if (expect_queue[head].size() == 0) begin
       fail($sformatf("result beat of head %0d query %0d half %0d that no window expects", head, beat.index, beat.half));
       return;
@@ -561,7 +573,7 @@ module tb;
     axi_lock = 1'b0;
   endtask
 
-  // Every transfer starts at a point half a clk period before a ctl_clk rising edge; with now set the caller is there already.
+  // Every transfer starts half a clk period before a ctl_clk rising edge. With now set the caller is there already.
   task automatic axi_transfer(input bit do_write, input bit do_read, input bit now,
                               input logic [11:0] write_address, input logic [31:0] write_data, input logic [3:0] strobe,
                               input logic [11:0] read_address,
@@ -822,7 +834,7 @@ module tb;
     table_lock = 1'b0;
   endtask
 
-  // Busy pipe probe: a junk commit and a scale write must be refused; row 44 is read by the last eight queries of a window.
+  // A busy pipe must refuse a junk commit and a scale write. Row 44 is read by the last eight queries of a window, so a junk row that got in shows in the results.
   task automatic probe_busy(input int pipe);
     logic [31:0] scale;
     logic [31:0] status;
@@ -869,7 +881,9 @@ module tb;
 
   // Windows first, first+stride, ... of a slot on one pipe. A window is queued once the head's window two back has
   // delivered its last beat. A change of scale or table is made under hold once the previous window has started.
+  // With late_feed a window is queued only near the end of the one before, so that its writes hold that window's drain.
   bit probe_at_hold;
+  bit late_feed [0:1];
 
   task automatic run_pipe(input int pipe, input int slot, input int first, input int count, input int stride, input int order);
     int head;
@@ -886,6 +900,10 @@ module tb;
       window = first + k * stride;
       this_order = (order < 0) ? (window % 3) : order;
       if (k >= 2) wait_done(head, done_base + k - 1);
+      if (late_feed[pipe] && k >= 1) begin
+        wait_seen(head, seen_base + k);
+        while (windows_done[head] < done_base + k && result_position[head] < 248) @(negedge clk);
+      end
       if (!pipe_enabled[pipe]) begin
         configure(pipe, slot, window);
         set_ctrl(pipe, CTRL_ENABLE);
@@ -977,6 +995,9 @@ module tb;
     tokens_passed = 0;
     foreign_results_passed = 0;
     windows_checked = 0;
+    last_result_head = -1;
+    alternation_previous = -1;
+    alternation_left = 0;
     axi_lock = 1'b0;
     table_lock = 1'b0;
     ready_delay_max = 0;
@@ -1008,6 +1029,7 @@ module tb;
       pipe_table[pipe] = -1;
       pipe_enabled[pipe] = 1'b0;
       pipe_nan[pipe] = 1'b0;
+      late_feed[pipe] = 1'b0;
     end
     for (int word = 0; word < 8; word++) begin
       stage_shadow[word] = 32'h0;
@@ -1096,27 +1118,33 @@ module tb;
     int count;
     load_case(slot, name, 1'b1);
     count = int'(case_windows[slot]);
+    $display("case %s on pipe %0d", name, pipe);
     run_pipe(pipe, slot, 0, count, 1, ORDER_INTERLEAVED);
     cases_windows = cases_windows + count;
   endtask
 
+  // With swap set the pipes trade their lists, so that every directed window passes through both pipes over two runs.
   task automatic test_directed();
+    int first;
+    int second;
     step = "directed";
+    first = $test$plusargs("swap") ? 1 : 0;
+    second = 1 - first;
     use_heads(1, 6);
     token_noise_percent = 5;
     result_noise_percent = 5;
     cases_windows = 0;
     fork
       begin
-        run_case(0, 0, "extremes");
-        run_case(0, 0, "saturation");
-        run_case(0, 0, "integer_max");
+        run_case(first, first, "extremes");
+        run_case(first, first, "saturation");
+        run_case(first, first, "integer_max");
       end
       begin
-        run_case(1, 1, "zero_scores");
-        run_case(1, 1, "v_max");
-        run_case(1, 1, "rising_max");
-        run_case(1, 1, "v_subnormal");
+        run_case(second, second, "zero_scores");
+        run_case(second, second, "v_max");
+        run_case(second, second, "rising_max");
+        run_case(second, second, "v_subnormal");
       end
     join
     wait_cycles(16);
@@ -1124,20 +1152,22 @@ module tb;
     check(windows_checked == cases_windows, $sformatf("%0d of %0d windows checked", windows_checked, cases_windows));
   endtask
 
-  task automatic test_windows(input string name, input int head_0, input int head_1, input int order);
+
+  task automatic test_random();
     int count;
-    step = name;
-    load_case(0, name, 1'b1);
+    step = "random";
+    load_case(0, "random", 1'b1);
     count = int'(case_windows[0]);
-    use_heads(head_0, head_1);
+    use_heads(0, 7);
     token_noise_percent = 5;
     result_noise_percent = 5;
+    late_feed[1] = 1'b1;
     fork
-      run_pipe(0, 0, 0, (count + 1) / 2, 2, order);
-      run_pipe(1, 0, 1, count / 2, 2, order);
+      run_pipe(0, 0, 0, (count + 1) / 2, 2, -1);
+      run_pipe(1, 0, 1, count / 2, 2, -1);
     join
     wait_cycles(16);
-    check_clean_errors({"after the ", name, " windows"});
+    check_clean_errors("after the random windows");
     check(windows_checked == count, $sformatf("%0d of %0d windows checked", windows_checked, count));
   endtask
 
@@ -1419,28 +1449,52 @@ module tb;
   endtask
 
   // LAYER CHANGE UNDER HOLD
+  // Pipe 1 is released from hold while the next window streams in, so its K and V writes hold the new window's start.
+  task automatic layer_release_into_fill();
+    int head;
+    head = pipe_head[1];
+    configure(1, 0, 1);
+    set_ctrl(1, CTRL_ENABLE);
+    expect_window(head, 0, 1);
+    push_window(head, 0, 1, ORDER_BLOCKS);
+    if (window_nan[0][1]) pipe_nan[1] = 1'b1;
+    wait_seen(head, 1);
+    set_ctrl(1, CTRL_ENABLE | CTRL_HOLD);
+    expect_window(head, 0, 3);
+    push_window(head, 0, 3, ORDER_INTERLEAVED);
+    if (window_nan[0][3]) pipe_nan[1] = 1'b1;
+    probe_busy(1);
+    wait_idle(1);
+    configure(1, 0, 3);
+    wait_tokens_sent(head);
+    wait_done(head, 1);
+    check(same_config(1, 0, 2, 0, 3), "layer case windows 2 and 3 differ in scale or table");
+    expect_window(head, 0, 2);
+    push_window(head, 0, 2, ORDER_BLOCKS);
+    if (window_nan[0][2]) pipe_nan[1] = 1'b1;
+    wait_cycles(150);
+    set_ctrl(1, CTRL_ENABLE);
+    wait_done(head, 3);
+  endtask
+
   task automatic test_layer();
     int count;
-    int changes;
     step = "layer change";
     load_case(0, "layer", 1'b1);
     count = int'(case_windows[0]);
+    check(count == 4 && window_table(0, 1) != window_table(0, 3) && window_table(0, 0) != window_table(0, 2),
+          "the layer case is not two windows of one layer followed by two of the next");
     use_heads(3, 4);
     token_noise_percent = 5;
     result_noise_percent = 5;
     probe_at_hold = 1'b1;
-    changes = 0;
-    for (int w = 2; w < count; w++) begin
-      if (window_table(0, w) != window_table(0, w - 2) || window_scale(0, w) != window_scale(0, w - 2)) changes = changes + 1;
-    end
-    check(changes >= 2, "the layer case gives no pipe a change of table or scale");
     fork
-      run_pipe(0, 0, 0, (count + 1) / 2, 2, ORDER_INTERLEAVED);
-      run_pipe(1, 0, 1, count / 2, 2, ORDER_BLOCKS);
+      run_pipe(0, 0, 0, 2, 2, ORDER_INTERLEAVED);
+      layer_release_into_fill();
     join
     wait_cycles(16);
     check_clean_errors("after the layer change");
-    check(windows_checked == count, $sformatf("%0d of %0d windows checked", windows_checked, count));
+    check(windows_checked == 5, $sformatf("%0d of 5 windows checked", windows_checked));
   endtask
 
   // SEQUENCE ERRORS
@@ -1630,18 +1684,31 @@ module tb;
     read_error_bit(4 + ERR_SEQUENCE, 1'b0, "NaN beats in index order");
 
     step = "result overrun";
+    configure(1, 0, 2 % count);
+    set_ctrl(1, CTRL_ENABLE);
+    result_drop_ok[6] = 1'b1;
+    expect_window(6, 0, 2 % count);
+    push_window(6, 0, 2 % count, ORDER_KV_FIRST);
+    if (window_nan[0][2 % count]) pipe_nan[1] = 1'b1;
     wait_seen(3, 2);
+    wait_seen(6, 1);
     result_drop_ok[3] = 1'b1;
     result_bus_full = 1'b1;
     wait_cycles(1200);
+    alternation_previous = last_result_head;
+    alternation_left = 8;
     result_bus_full = 1'b0;
+    wait_done(6, 1);
     wait_done(3, 2);
-    check(results_dropped[3] > 0, "a full result bus dropped no result beat");
+    check(alternation_left == 0, "fewer than eight result beats after the full result bus");
+    check(results_dropped[3] > 0 && results_dropped[6] > 0, "a full result bus dropped no result beat");
     read_error_bit(ERR_RESULT_OVERRUN, 1'b1, "result beats dropped");
+    read_error_bit(4 + ERR_RESULT_OVERRUN, 1'b1, "result beats dropped");
     reg_write(REG_IRQ_ENABLE, 32'h1 << ERR_RESULT_OVERRUN);
     check_irq(1'b1, "result overrun enabled");
     clear_error_bit(ERR_RESULT_OVERRUN, "result overrun cleared");
     check_irq(1'b0, "result overrun cleared");
+    clear_error_bit(4 + ERR_RESULT_OVERRUN, "result overrun cleared");
     reg_write(REG_IRQ_ENABLE, 32'h0);
     wait_cycles(16);
     check_clean_errors("after the overruns");
@@ -2068,7 +2135,7 @@ module tb;
   task automatic run_test(input string name);
     case (name)
       "directed": test_directed();
-      "random":   test_windows("random", 0, 7, -1);
+      "random":   test_random();
       "regs":     test_regs();
       "bringup":  test_bringup();
       "layer":    test_layer();
