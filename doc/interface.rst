@@ -223,7 +223,8 @@ A NaN sets the NaN error of that pipe, and the value is used as zero in every pr
 
 Each pipe has two window buffers.
 One is computed while the other is filled.
-A buffer is free once the compute engine has read its last K and V words.
+A buffer is free once the compute engine has read its last V word.
+Consecutive windows of a pipe are computed with one idle cycle between them.
 The feeder paces the windows so that Q index 0 of a head's window n+2 arrives after the last result beat of window n has left.
 
 Computation and results
@@ -239,7 +240,8 @@ Beats wait in a queue of four per pipe.
 When a result slot reaches the middle register idle and a queue holds a beat, the oldest beat of one queue fills it.
 With beats waiting in both queues the pipes alternate, starting with the one that was not served last.
 Within a pipe, beats leave in the order in which they were produced.
-A beat produced while its queue is full is dropped and sets the result overrun error of that pipe.
+A beat produced while its queue holds four beats is dropped and sets the result overrun error of that pipe, even if a beat leaves the queue in the same cycle.
+After a core reset, pipe 0 wins the first slot that both pipes want.
 
 A write of the next window into the Q, K or V memory holds the read pipeline of that pipe for one cycle.
 K and V writes always hold it.
@@ -253,6 +255,8 @@ Addresses are byte addresses.
 Every register is 32 bits wide and is accessed as a whole word.
 A write whose ``WSTRB`` is not 1111, or to an address that is not listed, answers SLVERR and changes nothing.
 A read of an address that is not listed answers SLVERR with data 0.
+An address that is not a multiple of 4 is not listed.
+A write to a read-only register answers OKAY and changes nothing.
 Registers of pipe p exist for p < ``PIPES``.
 
 .. list-table::
@@ -277,7 +281,7 @@ Registers of pipe p exist for p < ``PIPES``.
      - ``IRQ_ENABLE``
      - RW
      - [7:0]
-     - ``irq`` = OR of (``ERROR`` AND ``IRQ_ENABLE``)
+     - ``irq`` = OR of (``ERROR`` AND ``IRQ_ENABLE``), registered, so it follows one ``ctl_clk`` cycle later; all 8 bits are writable for any ``PIPES``
    * - 0x00C
      - ``STATUS``
      - RO
@@ -325,16 +329,19 @@ Write rules:
 - ``PIPE_HEAD`` can be written only while the pipe is disabled. A write while enabled answers SLVERR and the head is unchanged.
 - ``SCORE_SCALE`` and ``BIAS_COMMIT`` are accepted only while the pipe is idle. Otherwise they answer SLVERR and change nothing.
 - ``BIAS_COMMIT`` with ``row`` above 44, or with ``pipe`` not below ``PIPES``, answers SLVERR and writes nothing.
-- Writing 1 to a bit of ``ERROR`` clears it. An error event in the cycle of the clear sets the bit again, so no event is lost.
+- Writing 1 to a bit of ``ERROR`` clears it. An error event in the cycle of the clear sets the bit again, so no event is lost. A write of 0 still crosses to the core and is answered after the acknowledgement.
 - While the core domain is in reset, reads and writes of ``ERROR``, ``PIPE_STATUS``, ``SCORE_SCALE`` and ``BIAS_COMMIT`` answer SLVERR, and writes change nothing.
 
 ``ERROR`` clears and bias row commits cross into the core domain by a four-phase request and acknowledge.
 Their write response is returned after the acknowledgement.
 If the core domain is in reset, or enters reset before it has acknowledged, the response is SLVERR and nothing is written or cleared.
 An acknowledged request is answered OKAY even if the core enters reset afterwards.
+A control reset during a handshake drops the transaction, and the bias row is then either written in full or left as it was.
 
 The slave handles one transaction at a time.
+The write address and the write data are accepted separately.
 A read and a write presented in the same cycle are both served, the write first, so a read of the register being written returns the new value.
+A read that arrives while any part of a write is pending waits for that write in the same way.
 Clearing the enable stops the tap at once.
 The partial window and a full buffer that has not started are discarded, and the window being computed finishes and delivers its results.
 After the pipe is enabled again, the tap waits for Q index 0.
@@ -369,6 +376,7 @@ The bias tables are in memory and are not changed by either reset.
 
 The first clock edge after a reset at which the logic takes a transfer is the third rising edge at or after the release of the reset.
 For ``rst_n`` rising between edges e-1 and e, the west registers take the beat presented at edge e+2.
+``STATUS`` core ready reads 1 from edge e+2 on.
 For ``ctl_rst_n`` the slave takes a request presented at the third rising edge of ``ctl_clk`` at or after the release.
 Before that, ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 0.
 

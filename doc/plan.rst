@@ -175,3 +175,46 @@ In ``func`` both scan inputs are 0 by case analysis.
 Scan uses 16 chains, each in one clock domain: 15 on ``clk`` with lengths within 10% of each other, and one shorter chain on ``ctl_clk``.
 Flip-flops are swapped to scan flip-flops after the floorplan, and chains are stitched by placement after the first global placement.
 No chain ends on a synchronizer's first stage.
+
+Size
+----
+
+The first full synthesis at SS gave 105,308 cells, of which 21,778 are flip-flops, 19,827 inverters and 96 clock gates, with 15,431 um2 of standard cells and 19,966 um2 of macros.
+One pipe is about 48,000 cells, against the estimate of 36,000.
+Most of the difference is inverters, because the scan-capable flip-flop of ASAP7 has only an inverted output, and the P·V lanes (28,000 cells a pipe).
+``PIPES`` stays at 2, the planned value: 105,000 cells fit the sign-off run on this machine (about 110,000 in one level), and one pipe would leave four of the network's eight heads uncovered by the four-instance array.
+
+Floorplan
+---------
+
+The outline is sized from the synthesized area at 63% utilization:
+(15,431 + 19,966) um2 / 0.63 = 56,190 um2 of core.
+With a 0.54 um core margin and a 3:2 aspect ratio this gives a die of 194.508 x 291.762 um, west and east being the long edges.
+
+- Each pipe's seven macros stand in one row along its outer edge, pipe 0 north and pipe 1 south, as mirror images.
+  The row is Q, K and V pairs, then the bias macro, 133.57 um of macros and four channels of 14.4 um.
+- Every signal pin of both macros is on its west edge on M4. The low macro of each pair is mirrored, so the two pin edges of a pair face one channel, and the bias macro faces a channel of its own.
+- The clock, enable and address pins sit at one end of the pin edge. The macros are turned so that this end is next to the logic. Facing the outer edge, the SRAM clock pin hung on 90 um of wire and its slew reached 231 ps.
+- The middle band, 115 um tall, holds the logic. The register columns of the bus spine are held by region guides at the west edge, the centre and the east edge.
+- The 537 bus pins of each side stand between the macro rows at a pitch of 0.213 um, token bits on M4 and result bits on M6, interleaved. Every east pin is level with its west partner.
+- AXI4-Lite, ``irq``, clocks, resets and scan are on the north edge on M5, routed over pipe 0's macros, which block M1 to M4 only.
+- Channels between macros carry hard placement blockages, and the rows in them are cut so that no short row is left without a tap.
+
+Power grid
+----------
+
+- M1 and M2 rails on every row, M5 straps at a 10.8 um pitch, and a mesh of 1.6 um straps at a 21.6 um pitch on M8 and M9. The M9 straps are the block's supply pins.
+- M6 and M8 run the same way, so M5 joins M8 through stacked vias and M6 and M7 stay free for signals.
+- Over each SRAM, M5 straps at 5.4 um pick up the macro's M4 supply pins and climb to the mesh.
+- Via arrays above M5 are spread to the spacing rules with explicit cut pitches.
+- The static drop limit is 2% per rail at 1.5 mW per SRAM. The block is one level, so the whole budget is its own. An array that adds a level above it must share the 2% between the levels.
+
+Timing budgets
+--------------
+
+- The port budgets count from the mean clock arrival at the registers, so the block's insertion delay cancels against the neighbour's. A bus input has 714 - 250 - 21 = 443 ps less the derate from its pin to the west register, and a bus output the same from the east register.
+- The minimum port delay is 0 ps, so every west input needs hold cells, and every SRAM input needs them at FF.
+- Both trees are built to one insertion delay, at most 380 ps. The ``ctl_clk`` tree is far smaller than the ``clk`` tree, so buffers ahead of its root bring its mean arrival to that of ``clk``.
+- The 5% derate on a 300 ps tree costs about 30 ps of every path, so the RTL stages are built for about 450 to 500 ps of logic.
+
+The design is one flat level, so no hierarchy has to be timed flat.
