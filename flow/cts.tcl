@@ -124,7 +124,7 @@ for {set step 0} {$step < 24} {incr step} {
   set port_net [$control_port getNet]
   set loads [$port_net getITerms]
   set buffer [odb::dbInst_create $block $delay_master ctl_clk_delay_$step]
-  set net [odb::dbNet_create $block ctl_clk_delay_$step]
+  set net [odb::dbNet_create $block ctl_clk_delayed_$step]
   $net setSigType CLOCK
   foreach iterm $loads {
     $iterm connect $net
