@@ -6,7 +6,19 @@ proc fail {message} {
   incr failures
 }
 
-read_db $::env(CHECK_DB)
+# A DEF needs the kit's physical views, which a database carries itself.
+if {[file extension $::env(CHECK_DB)] eq ".def"} {
+  set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+  read_lef $lef_dir/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $lef_dir/fakeram_256x128.lef
+  read_lef $lef_dir/fakeram7_64x256.lef
+  read_def $::env(CHECK_DB)
+} else {
+  read_db $::env(CHECK_DB)
+}
 set block [ord::get_db_block]
 
 # CELLS BY THRESHOLD

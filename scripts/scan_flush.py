@@ -6,7 +6,7 @@ import sys
 from collections import defaultdict
 
 CHAINS = 16
-THREADS = os.environ.get("THREADS", "2")
+THREADS = "2"
 PLATFORM = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SRAM_MODELS = [os.path.join(ROOT, "models", name) for name in ("fakeram_256x128.sv", "fakeram7_64x256.sv")]
@@ -62,8 +62,8 @@ def legal_copy(path, text, cells, build):
 # From each scan input the chain is followed load by load: a scan flop takes it
 # at SI, and buffers, inverters and assignments of repair pass it on. SDFH has
 # only QN, so every flop inverts, as does every inverter on the way.
-def next_stage(net, chain, cells, loads):
-    front = [(net, 0)]
+def next_stage(start, chain, cells, loads):
+    front = [(start, 0)]
     flops, port = [], None
     for _ in range(32):
         following = []
@@ -83,7 +83,7 @@ def next_stage(net, chain, cells, loads):
             break
         front = following
     if len(flops) > 1:
-        fail(f"chain {chain} forks after {net} into {len(flops)} flops")
+        fail(f"chain {chain} forks after {start} into {len(flops)} flops")
     return flops[0] if flops else ("port", port)
 
 
@@ -143,7 +143,7 @@ def write_bench(top, ports, lengths, inversions, cycles, build):
     driven = {"clk": "clock", "ctl_clk": "clock", "scan_en": "1'b1", "scan_mode": "1'b1",
               "rst_n": "1'b1", "ctl_rst_n": "1'b1", "scan_in": "scan_in", "scan_out": "scan_out"}
     connections = []
-    for direction, high, low, name in ports:
+    for direction, _, _, name in ports:
         if name in driven:
             connections.append(f".{name}({driven[name]})")
         elif direction == "input":

@@ -1,0 +1,26 @@
+# OWN CHECKS
+CHECK_DIR = $(BUILD)/checks
+CHECK_CORNERS = SS TT FF
+CHECK_MODES = func shift
+
+.PHONY: checks check-clock-tree check-vt check-pins scan-flush
+checks: check-clock-tree check-vt check-pins scan-flush
+
+check-clock-tree: $(BUILD)/6_final.odb
+	@mkdir -p $(CHECK_DIR); status=0; \
+	for corner in $(CHECK_CORNERS); do for mode in $(CHECK_MODES); do \
+	  log=$(CHECK_DIR)/clock_tree_$${mode}_$$corner.log; \
+	  CHECK_DB=$(BUILD)/6_final.odb CHECK_SPEF=$(BUILD)/6_final.spef CHECK_CORNER=$$corner \
+	  CHECK_SDC=constraints/$$mode.sdc CHECK_DIR=$(CHECK_DIR) \
+	  $(PNR) -no_splash -no_init -threads 2 -exit scripts/check_clock_tree.tcl > $$log 2>&1 || { status=1; tail -n 3 $$log; }; \
+	  sed -n '/^clock tree/,$$p' $$log; \
+	done; done; exit $$status
+
+check-vt: $(BUILD)/6_final.odb
+	CHECK_DB=$< $(PNR) -no_splash -no_init -threads 2 -exit scripts/check_vt.tcl
+
+check-pins: $(BUILD)/6_final.def
+	$(PYTHON_EXE) scripts/check_pins.py $<
+
+scan-flush: $(BUILD)/6_final.odb
+	SCAN_DIR=$(CHECK_DIR)/scan_flush $(PYTHON_EXE) scripts/scan_flush.py $(BUILD)/6_final.v
