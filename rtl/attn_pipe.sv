@@ -395,6 +395,7 @@ module attn_pipe #(
     .rst        (rst),
     .test_enable(test_enable),
     .advance    (advance_bias),
+    .advance_next(advance_next),
     .in_valid   (issue_valid),
     .in_qidx    (issue_qidx),
     .in_kidx    (issue_kidx),

@@ -6,6 +6,7 @@ module bias_gather #(
   input  logic         rst,
   input  logic         test_enable,
   input  logic         advance,
+  input  logic         advance_next,  // advance of the next cycle
   input  logic         in_valid,      // K address cycle
   input  logic [6:0]   in_qidx,
   input  logic [6:0]   in_kidx,
@@ -100,11 +101,12 @@ module bias_gather #(
 
   // TABLE MEMORY
   // The write takes the address register over the read, since writes come
-  // only while the pipe is idle. The read enable is the one memory input
-  // that is not a register output, because a hold must stop the read in the
-  // cycle it happens.
+  // only while the pipe is idle. The chip enable is registered from the
+  // advance of the next cycle and the address stage valid that it will see,
+  // so that a hold still stops the read in its own cycle.
   logic [5:0]   address;
-  logic         read_enable;
+  logic         read_next;
+  logic         enable;
   logic [239:0] table_word;
   logic [15:0]  unused_table_bits;
 
@@ -116,11 +118,15 @@ module bias_gather #(
     end
   end
 
-  assign read_enable = advance & valid[DELAY];
+  assign read_next = !rst & advance_next & (advance ? valid[DELAY-1] : valid[DELAY]);
+
+  always_ff @(posedge clk) begin
+    enable <= bias_we | read_next;
+  end
 
   sram_64x256 bias_table (
     .clk(clk),
-    .ce(write_pending | read_enable),
+    .ce(enable),
     .we(write_pending),
     .addr(address),
     .wdata({16'h0000, write_data}),

@@ -20,21 +20,28 @@ module normalizer (
   localparam int QUOTIENT_BITS = 10;
 
   // SEQUENCE
-  // A round takes a cycle to select, one to align and ten to divide. Engine e
-  // divides lane 4r+e in round r, so rounds 0 to 3 give the half 0 beat.
-  localparam logic [3:0] LAST_STEP = 4'(QUOTIENT_BITS + 1);
+  // A round takes a cycle to select the lane, one for its magnitude, one to
+  // find its leading one, one to align and ten to divide. Engine e divides
+  // lane 4r+e in round r, so rounds 0 to 3 give the half 0 beat.
+  localparam logic [3:0] LAST_STEP = 4'(QUOTIENT_BITS + 3);
 
   logic       active;
   logic [2:0] round;
   logic [7:0] round_select;        // one-hot round, for the lane select
   logic [3:0] step;
   logic       select;
+  logic       negate;
+  logic       normalize;
   logic       align;
+  logic       first_round;
   logic       pack;
   logic [2:0] pack_round;
 
   assign select = active & (step == 4'd0);
-  assign align = active & (step == 4'd1);
+  assign negate = active & (step == 4'd1);
+  assign normalize = active & (step == 4'd2);
+  assign align = active & (step == 4'd3);
+  assign first_round = (round == 3'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -88,9 +95,11 @@ module normalizer (
   end
 
   always_ff @(posedge clk) begin
-    if (select & (round == 3'd0)) begin
-      divisor <= 31'(hold_sum) << (5'd30 - sum_top);
+    if (select & first_round) begin
       divisor_top <= sum_top;
+    end
+    if (negate & first_round) begin
+      divisor <= 31'(hold_sum) << (5'd30 - divisor_top);
     end
   end
 
@@ -98,10 +107,11 @@ module normalizer (
   logic [15:0] result [ENGINES];
 
   for (genvar e = 0; e < ENGINES; e++) begin : engine
+    logic signed [31:0] lane_word;
     logic signed [31:0] lane;
     logic [30:0]        magnitude;
-    logic               sign;
-    logic [4:0]         top;
+    logic [4:0]         leading;
+    logic [4:0]         alignment;     // 30 - leading one
     logic [31:0]        remainder;
     logic [32:0]        difference;
     logic [QUOTIENT_BITS-1:0] quotient;
@@ -109,27 +119,45 @@ module normalizer (
     logic               lane_zero;
     logic [4:0]         lane_top;
 
-    // lane select and magnitude
+    // lane select
     always_comb begin
-      lane = '0;
+      lane_word = '0;
       for (int r = 0; r < ROUNDS; r++) begin
-        lane = lane | ({32{round_select[r]}} & hold_lanes[32*(ENGINES*r + e) +: 32]);
+        lane_word = lane_word | ({32{round_select[r]}} & hold_lanes[32*(ENGINES*r + e) +: 32]);
       end
     end
 
     always_ff @(posedge clk) begin
       if (select) begin
-        magnitude <= lane[31] ? 31'(-lane) : lane[30:0];
-        sign <= lane[31];
+        lane <= lane_word;
       end
     end
 
+    // magnitude
+    // The pack of the last round has taken the sign, zero and top of its
+    // lane by now, so they are loaded here and not at the align step.
+    always_ff @(posedge clk) begin
+      if (negate) begin
+        magnitude <= lane[31] ? 31'(-lane) : lane[30:0];
+        lane_sign <= lane[31];
+      end
+    end
+
+    // leading one
     always_comb begin
-      top = 5'd0;
+      leading = 5'd0;
       for (int b = 0; b < 31; b++) begin
         if (magnitude[b]) begin
-          top = 5'(b);
+          leading = 5'(b);
         end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (normalize) begin
+        alignment <= 5'd30 - leading;
+        lane_zero <= (magnitude == 31'd0);
+        lane_top <= leading;
       end
     end
 
@@ -138,11 +166,8 @@ module normalizer (
     // restoring divide, one quotient bit per cycle
     always_ff @(posedge clk) begin
       if (align) begin
-        remainder <= 32'(magnitude << (5'd30 - top));
-        lane_sign <= sign;
-        lane_zero <= (magnitude == 31'd0);
-        lane_top <= top;
-      end else if (active & !select) begin
+        remainder <= 32'(magnitude << alignment);
+      end else if (active & (step > 4'd3)) begin
         if (!difference[32]) begin
           remainder <= difference[31:0] << 1;
         end else begin

@@ -26,14 +26,14 @@ module pv_accum (
   localparam int STAGES = 3;      // decode, product, align; then the accumulate
 
   // SIDEBAND
-  logic [STAGES:1] valid;
-  logic [STAGES:1] first;
-  logic [STAGES:1] last;
-  logic [11:0]     p [1:STAGES];
-  logic [4:0]      shift [1:STAGES];
-  logic [6:0]      qidx [1:STAGES+1];
-  logic [2:0]      head [1:STAGES+1];
-  logic [STAGES:0] entering;
+  logic [STAGES:1]   valid;
+  logic [STAGES-1:1] first;
+  logic [STAGES:1]   last;
+  logic [11:0]       p [1:STAGES];
+  logic [4:0]        shift [1:STAGES-1];
+  logic [6:0]        qidx [1:STAGES+1];
+  logic [2:0]        head [1:STAGES+1];
+  logic [STAGES:0]   entering;
 
   assign entering = {valid, in_valid};
 
@@ -47,7 +47,7 @@ module pv_accum (
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      first <= {first[STAGES-1:1], in_first};
+      first <= {first[STAGES-2:1], in_first};
       last <= {last[STAGES-1:1], in_last};
       p[1] <= in_p;
       shift[1] <= in_shift;
@@ -55,8 +55,8 @@ module pv_accum (
       head[1] <= in_head;
       for (int s = 2; s <= STAGES; s++) begin
         p[s] <= p[s-1];
-        shift[s] <= shift[s-1];
       end
+      shift[2] <= shift[1];
       for (int s = 2; s <= STAGES + 1; s++) begin
         qidx[s] <= qidx[s-1];
         head[s] <= head[s-1];
@@ -106,14 +106,35 @@ module pv_accum (
   end
 
   // NORMALIZER SUM
+  // The sum keeps its shift as one-hot selects like the lanes, and a first
+  // key selects nothing. A shift of 24 or more empties the 19-bit sum, so the
+  // last coarse select has no input here.
+  logic [7:0]  sum_fine;
+  logic [3:0]  sum_coarse;
+  logic [18:0] sum_fine_shifted;
+  logic [18:0] sum_kept;
   logic [18:0] sum;
 
-  always_ff @(posedge sum_clk) begin
-    if (first[STAGES]) begin
-      sum <= 19'(p[STAGES]);
-    end else begin
-      sum <= (sum >> shift[STAGES]) + 19'(p[STAGES]);
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      sum_fine <= 8'd1 << shift[2][2:0];
+      sum_coarse <= first[2] ? 4'd0 : 4'd1 << shift[2][4:3];
     end
+  end
+
+  always_comb begin
+    sum_fine_shifted = '0;
+    for (int f = 0; f < 8; f++) begin
+      sum_fine_shifted = sum_fine_shifted | ({19{sum_fine[f]}} & (sum >> f));
+    end
+    sum_kept = '0;
+    for (int c = 0; c < 3; c++) begin
+      sum_kept = sum_kept | ({19{sum_coarse[c]}} & (sum_fine_shifted >> (8 * c)));
+    end
+  end
+
+  always_ff @(posedge sum_clk) begin
+    sum <= sum_kept + 19'(p[STAGES]);
   end
 
   // LANES
