@@ -143,6 +143,10 @@ read_constraints 1
 # TIMING REPAIR
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+# Hold buffers on long wires can break the slew limit at SS, so the
+# electrical repair runs again after them, and hold once more after that.
+repair_design -slew_margin 10
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -14,6 +14,10 @@ read_constraints 1
 global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+# Hold buffers on long wires can break the slew limit at SS, so the
+# electrical repair runs again after them, and hold once more after that.
+repair_design -slew_margin 10
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
