@@ -17,6 +17,11 @@ set_case_analysis 1 [get_ports scan_en]
 # Shift mode holds scan_mode high, which bypasses the reset synchronizers and opens the clock gates.
 set_case_analysis 1 [get_ports scan_mode]
 
+# The tester holds both resets released while the chains shift, and every
+# flip-flop takes its scan input, so neither reset reaches a captured pin here.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports ctl_rst_n]
+
 source [file join [file dirname [info script]] common.sdc]
 
 # PORT BUDGETS
@@ -26,7 +31,7 @@ set core [at_mean_arrival clk]
 set control [at_mean_arrival ctl_clk]
 set budget [expr {0.2 * 10000}]
 
-set core_inputs {tok_in_* res_in_* rst_n}
+set core_inputs {tok_in_* res_in_*}
 set core_outputs {tok_out_* res_out_*}
 for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_inputs "scan_in\[$chain\]"
@@ -39,7 +44,7 @@ set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max $budget $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
-set control_inputs [get_ports -filter "direction == input" {s_axi_* ctl_rst_n scan_in[15]}]
+set control_inputs [get_ports -filter "direction == input" {s_axi_* scan_in[15]}]
 set control_outputs [get_ports -filter "direction == output" {s_axi_* irq scan_out[15]}]
 set_input_delay {*}$control -max $budget $control_inputs
 set_input_delay {*}$control -min 0 $control_inputs
