@@ -1,8 +1,18 @@
 # CLOCKS
 # The top places nothing, so both clocks reach every instance's pin at once.
-# Each model carries its own insertion delay in its arcs.
+# They are propagated, because an ideal clock would take each model's
+# insertion delay off its arcs and so shift the port budgets.
 create_clock -name clk -period 714 [get_ports clk]
 create_clock -name ctl_clk -period 1428 -waveform {0 714} [get_ports ctl_clk]
+set_propagated_clock [all_clocks]
+
+# PORT CLOCKS
+# The block's budgets count from the mean clock arrival at its registers, so
+# the ports of the top are timed on virtual clocks that arrive that late.
+create_clock -name clk_ports -period 714
+create_clock -name ctl_clk_ports -period 1428 -waveform {0 714}
+set_clock_latency $::port_arrival(clk) [get_clocks clk_ports]
+set_clock_latency $::port_arrival(ctl_clk) [get_clocks ctl_clk_ports]
 set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -24,18 +34,18 @@ set_load 10 [get_ports {slice*_s_axi_*ready slice*_s_axi_bvalid slice*_s_axi_bre
 # West inputs and east outputs take the block's port budgets.
 set west [get_ports {tok_in_* res_in_*}]
 set east [get_ports {tok_out_* res_out_*}]
-set_input_delay -clock clk -max 250 $west
-set_input_delay -clock clk -min 0 $west
-set_output_delay -clock clk -max 250 $east
-set_output_delay -clock clk -min 0 $east
+set_input_delay -clock clk_ports -max 250 $west
+set_input_delay -clock clk_ports -min 0 $west
+set_output_delay -clock clk_ports -max 250 $east
+set_output_delay -clock clk_ports -min 0 $east
 
 # AXI4-LITE
 set axi_inputs [get_ports -filter "direction == input" slice*_s_axi_*]
 set axi_outputs [get_ports -filter "direction == output" {slice*_s_axi_* slice*_irq}]
-set_input_delay -clock ctl_clk -max 785 $axi_inputs
-set_input_delay -clock ctl_clk -min 0 $axi_inputs
-set_output_delay -clock ctl_clk -max 785 $axi_outputs
-set_output_delay -clock ctl_clk -min 0 $axi_outputs
+set_input_delay -clock ctl_clk_ports -max 785 $axi_inputs
+set_input_delay -clock ctl_clk_ports -min 0 $axi_inputs
+set_output_delay -clock ctl_clk_ports -max 785 $axi_outputs
+set_output_delay -clock ctl_clk_ports -min 0 $axi_outputs
 
 # SCAN
 # Chains 0 to 14 are on clk and chain 15 on ctl_clk, each with a fifth of its period.
@@ -45,14 +55,14 @@ for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_in "slice*_scan_in\[$chain\]"
   lappend core_scan_out "slice*_scan_out\[$chain\]"
 }
-set_input_delay -clock clk -max [expr {0.2 * 714}] [get_ports $core_scan_in]
-set_input_delay -clock clk -min 0 [get_ports $core_scan_in]
-set_output_delay -clock clk -max [expr {0.2 * 714}] [get_ports $core_scan_out]
-set_output_delay -clock clk -min 0 [get_ports $core_scan_out]
-set_input_delay -clock ctl_clk -max [expr {0.2 * 1428}] [get_ports {slice*_scan_in[15]}]
-set_input_delay -clock ctl_clk -min 0 [get_ports {slice*_scan_in[15]}]
-set_output_delay -clock ctl_clk -max [expr {0.2 * 1428}] [get_ports {slice*_scan_out[15]}]
-set_output_delay -clock ctl_clk -min 0 [get_ports {slice*_scan_out[15]}]
+set_input_delay -clock clk_ports -max [expr {0.2 * 714}] [get_ports $core_scan_in]
+set_input_delay -clock clk_ports -min 0 [get_ports $core_scan_in]
+set_output_delay -clock clk_ports -max [expr {0.2 * 714}] [get_ports $core_scan_out]
+set_output_delay -clock clk_ports -min 0 [get_ports $core_scan_out]
+set_input_delay -clock ctl_clk_ports -max [expr {0.2 * 1428}] [get_ports {slice*_scan_in[15]}]
+set_input_delay -clock ctl_clk_ports -min 0 [get_ports {slice*_scan_in[15]}]
+set_output_delay -clock ctl_clk_ports -max [expr {0.2 * 1428}] [get_ports {slice*_scan_out[15]}]
+set_output_delay -clock ctl_clk_ports -min 0 [get_ports {slice*_scan_out[15]}]
 
 # RESETS
 # Each reset enters only its synchronizers, so it keeps the block's bound of

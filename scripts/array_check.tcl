@@ -76,6 +76,11 @@ puts $handle [join [concat $declarations $wires $bodies] "\n"]
 puts $handle "endmodule"
 close $handle
 
+set handle [open $::env(ARRAY_ARRIVAL)]
+foreach {clock arrival} [read $handle] {
+  set ::port_arrival($clock) $arrival
+}
+close $handle
 read_verilog $verilog
 link_design $top
 read_sdc scripts/array_check.sdc
@@ -98,19 +103,25 @@ foreach {label through} [list "between instances" [concat {*}$links] "all" {}] {
     } else {
       set ends [find_timing_paths -path_delay $side -group_path_count 1]
     }
-    set slack [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : "none"}]
+    set slack none
+    foreach end $ends {
+      set value [get_property $end slack]
+      if {$slack eq "none" || $value < $slack} {
+        set slack $value
+      }
+    }
     lappend slacks $slack
     if {$slack eq "none" || $slack < 0} {
       incr failures
     }
   }
-  puts [format "%-28s %12s %12s" $label {*}[lmap slack $slacks { expr {$slack eq "none" ? $slack : [format %.2f $slack]} }]]
+  puts [format "%-28s %12s %12s" $label {*}[lmap slack $slacks { if {$slack eq "none"} { set slack } else { format %.2f $slack } }]]
 }
 
 foreach side {max min} {
   report_checks -path_delay $side -through [concat {*}$links] -format full -digits 2
 }
-check_setup -unconstrained_endpoints
+check_setup -verbose -unconstrained_endpoints
 if {$failures} {
   puts "array_check $corner: $failures of the slacks above missed or not found"
   exit 1

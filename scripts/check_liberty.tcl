@@ -69,6 +69,7 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 set_false_path -hold -from [get_ports {rst_n ctl_rst_n}]
 set ::views_without_drivers 1
 source constraints/common.sdc
+
 # The clocks and the ports held by case analysis have no arcs of their own.
 set inputs {}
 foreach port [all_inputs] {
