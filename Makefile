@@ -80,3 +80,116 @@ pictures: $(BUILD)/3_place.odb $(BUILD)/6_final.odb
 
 clean:
 	rm -rf $(BUILD)
+
+# CONTINUOUS INTEGRATION
+# Every step runs even where another has failed, so that one run shows all
+# faults, and the target fails at the end if any step did.
+CI_BUILD ?= build/ci/run
+CI_CONFIG = signoff/$(DESIGN).toml
+CI_CORES ?= $(THREADS)
+CI_STEPS = function flow early floorplan equivalence
+# The netlist path is exported, so each stage call names it with the build folder.
+CI_MAKE = $(MAKE) --no-print-directory BUILD=$(CI_BUILD) NETLIST=$(CI_BUILD)/synth.v
+
+.PHONY: ci ci-report $(addprefix ci-,$(CI_STEPS))
+
+ci:
+	@failed=""; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory ci-$$step CI_BUILD=$(CI_BUILD) || failed="$$failed $$step"; \
+	  echo "CI $$step: $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
+	echo "CI PASS"
+
+# A verdict other than PASS, OPEN or PARTIAL fails, and so does a run that ends without one.
+signoff_verdict = grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' $(1)
+
+ci-function:
+	@mkdir -p build/signoff
+	signoff run $(CI_CONFIG) -j $(CI_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function \
+	  2>&1 | tee build/signoff/ci-function.log
+	@$(call signoff_verdict,build/signoff/ci-function.log)
+
+ci-flow:
+	$(CI_MAKE) route
+	$(CI_MAKE) ci-report
+	python3 scripts/ci_gate.py $(CI_BUILD)/reports/ci_gate.txt signoff/pending
+
+$(BUILD)/reports/ci_gate.txt $(BUILD)/5_route.v &: $(BUILD)/5_route.odb $(setup_files) flow/ci_report.tcl constraints/shift.sdc
+	$(call run_stage,flow/ci_report.tcl)
+
+ci-report: $(BUILD)/reports/ci_gate.txt
+
+ci-early:
+	@mkdir -p build/signoff
+	signoff run $(CI_CONFIG) -j $(CI_CORES) -D build=$(CI_BUILD) --early $(CI_BUILD)/3_place.def --out build/signoff/ci-early \
+	  2>&1 | tee build/signoff/ci-early.log
+	@$(call signoff_verdict,build/signoff/ci-early.log)
+
+ci-floorplan:
+	$(CI_MAKE) check-floorplan
+
+# The clock tree's cells have a threshold of their own, so their libraries join the check.
+ci-equivalence:
+	$(CI_MAKE) equiv EQ_NETLIST=$(CI_BUILD)/5_route.v EQ_SCAN=1 VT_LIST="$(sort $(VT_LIST) $(CLOCK_VT))"
+include scripts/checks.mk
+
+# HAND-OFF VIEWS
+# Each corner's Liberty and SPEF come from a session with that corner alone.
+VIEWS ?= $(BUILD)/views
+VIEW_CORNERS = SS TT FF
+VIEW_HOOK ?= tools/views_hook.tcl
+STA ?= sta
+export VIEWS VIEW_HOOK
+view_inputs = $(call stamp,$(BUILD)/6_final.odb $(SDC_FILES) $(SDC_SOURCES))
+
+.PHONY: views check-abstract check-liberty check-array
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef $(VIEWS)/$(DESIGN)_$(corner).arrival)
+
+$(VIEWS)/$(DESIGN)_%.lib: $(view_inputs) $(call stamp,flow/timing_view.tcl $(VIEW_HOOK))
+	@mkdir -p $(VIEWS)/logs
+	VIEW_CORNER=$* $(PNR) -no_splash -no_init -threads $(THREADS) -exit flow/timing_view.tcl 2>&1 | tee $(VIEWS)/logs/timing_view_$*.log
+
+$(VIEWS)/$(DESIGN)_%.spef $(VIEWS)/$(DESIGN)_%.arrival: $(VIEWS)/$(DESIGN)_%.lib ;
+
+$(VIEWS)/$(DESIGN).lef: $(view_inputs) $(call stamp,flow/abstract_view.tcl)
+	@mkdir -p $(VIEWS)/logs
+	$(PNR) -no_splash -no_init -threads $(THREADS) -exit flow/abstract_view.tcl 2>&1 | tee $(VIEWS)/logs/abstract_view.log
+
+$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc: $(VIEWS)/$(DESIGN).lef ;
+
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/6_final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+views: $(addprefix $(VIEWS)/$(DESIGN),.lef .v .sdc .gds $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+
+# VIEW CHECKS
+check-abstract: $(VIEWS)/$(DESIGN).lef
+	python3 scripts/check_pins.py $<
+
+# Each corner is timed twice in OpenSTA, as sign-off times: the routed netlist
+# with its parasitics, then the model alone, which is compared with the first.
+check-liberty: $(VIEWS)/$(DESIGN).v $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+	@failed=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  table=$(VIEWS)/liberty_$$corner.txt; \
+	  rm -f $$table; \
+	  CHECK_CORNER=$$corner CHECK_SIDE=layout CHECK_TABLE=$$table CHECK_NETLIST=$(VIEWS)/$(DESIGN).v \
+	  CHECK_SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef \
+	    $(STA) -no_splash -threads $(THREADS) -exit scripts/check_liberty.tcl > $(VIEWS)/logs/check_liberty_layout_$$corner.log 2>&1 || failed=1; \
+	  CHECK_CORNER=$$corner CHECK_SIDE=model CHECK_TABLE=$$table CHECK_LIBERTY=$(VIEWS)/$(DESIGN)_$$corner.lib \
+	    $(STA) -no_splash -threads $(THREADS) -exit scripts/check_liberty.tcl 2>&1 | tee $(VIEWS)/logs/check_liberty_model_$$corner.log || failed=1; \
+	done; \
+	exit $$failed
+
+check-array: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib
+	@failed=0; \
+	for corner in SS FF; do \
+	  ARRAY_CORNER=$$corner ARRAY_LIBERTY=$(VIEWS)/$(DESIGN)_$$corner.lib ARRAY_ARRIVAL=$(VIEWS)/$(DESIGN)_$$corner.arrival \
+	  ARRAY_DIR=$(VIEWS)/array \
+	    $(STA) -no_splash -threads $(THREADS) -exit scripts/array_check.tcl 2>&1 | tee $(VIEWS)/logs/array_check_$$corner.log || failed=1; \
+	done; \
+	exit $$failed
