@@ -193,3 +193,27 @@ check-array: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib
 	    $(STA) -no_splash -threads $(THREADS) -exit scripts/array_check.tcl 2>&1 | tee $(VIEWS)/logs/array_check_$$corner.log || failed=1; \
 	done; \
 	exit $$failed
+
+# DOCUMENT PICTURE
+# The small picture in the README is generated from the final layout picture.
+doc/layout.png: $(BUILD)/6_final.png
+	convert $< -resize 320x $@
+
+# REFERENCE MODEL
+.PHONY: cases model-test signoff
+cases:
+	python3 model/gen_cases.py
+
+model-test:
+	python3 -m unittest discover -s model -p 'test_*.py'
+
+# SIGN-OFF
+# A clean rebuild of the block to GDS and views, the sign-off command, then the
+# project's own checks of what the command does not measure.
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) --no-print-directory gds views
+	status=0; \
+	signoff run signoff/cisticola_attn.toml -j 4 -D build=$(BUILD) || status=1; \
+	$(MAKE) --no-print-directory -k model-test xcheck check-floorplan checks check-abstract check-liberty check-array || status=1; \
+	exit $$status

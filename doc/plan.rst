@@ -179,24 +179,24 @@ No chain ends on a synchronizer's first stage.
 Size
 ----
 
-The first full synthesis at SS gave 105,308 cells, of which 21,778 are flip-flops, 19,827 inverters and 96 clock gates, with 15,431 um2 of standard cells and 19,966 um2 of macros.
-One pipe is about 48,000 cells, against the estimate of 36,000.
+The first full synthesis at SS gave 105,308 cells. At RTL freeze synthesis gives 102,037 cells, of which 22,078 are flip-flops, 17,992 inverters and 96 clock gates, with 15,279 um2 of standard cells and 19,966 um2 of macros.
+One pipe is about 47,000 cells, against the estimate of 36,000.
 Most of the difference is inverters, because the scan-capable flip-flop of ASAP7 has only an inverted output, and the P·V lanes (28,000 cells a pipe).
-``PIPES`` stays at 2, the planned value: 105,000 cells fit the sign-off run on this machine (about 110,000 in one level), and one pipe would leave four of the network's eight heads uncovered by the four-instance array.
+``PIPES`` stays at 2, the planned value: 102,000 cells fit the sign-off run on this machine (about 110,000 in one level), and one pipe would leave four of the network's eight heads uncovered by the four-instance array.
 
 Floorplan
 ---------
 
 The outline is sized from the synthesized area at 63% utilization:
-(15,431 + 19,966) um2 / 0.63 = 56,190 um2 of core.
-With a 0.54 um core margin and a 3:2 aspect ratio this gives a die of 194.508 x 291.762 um, west and east being the long edges.
+(15,279 + 19,966) um2 / 0.63 = 55,944 um2 of core.
+With a 0.54 um core margin and a 3:2 aspect ratio this gives a die of 194.076 x 291.114 um, west and east being the long edges.
 
 - Each pipe's seven macros stand in one row along its outer edge, pipe 0 north and pipe 1 south, as mirror images.
-  The row is Q, K and V pairs, then the bias macro, 133.57 um of macros and four channels of 14.4 um.
+  The row is Q, K and V pairs, then the bias macro, 133.57 um of macros and four channels of 14.3 um.
 - Every signal pin of both macros is on its west edge on M4. The low macro of each pair is mirrored, so the two pin edges of a pair face one channel, and the bias macro faces a channel of its own.
 - The clock, enable and address pins sit at one end of the pin edge. The macros are turned so that this end is next to the logic. Facing the outer edge, the SRAM clock pin hung on 90 um of wire and its slew reached 231 ps.
-- The middle band, 115 um tall, holds the logic. The register columns of the bus spine are held by region guides at the west edge, the centre and the east edge.
-- The 537 bus pins of each side stand between the macro rows at a pitch of 0.213 um, token bits on M4 and result bits on M6, interleaved. Every east pin is level with its west partner.
+- The middle band, about 120 um tall, holds the logic. The register columns of the bus spine are held by region guides at the west edge, the centre and the east edge.
+- The 537 bus pins of each side stand between the macro rows at a pitch of 0.212 um, token bits on M4 and result bits on M6, interleaved. Every east pin is level with its west partner.
 - AXI4-Lite, ``irq``, clocks, resets and scan are on the north edge on M5, routed over pipe 0's macros, which block M1 to M4 only.
 - Channels between macros carry hard placement blockages, and the rows in them are cut so that no short row is left without a tap.
 
@@ -218,3 +218,10 @@ Timing budgets
 - The 5% derate on a 300 ps tree costs about 30 ps of every path, so the RTL stages are built for about 450 to 500 ps of logic.
 
 The design is one flat level, so no hierarchy has to be timed flat.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2d9528f.
+The outline that 63% starting utilization gives at that commit is a die of 194.076 x 291.114 um.
+From here on an RTL change needs a reason from a report, a review finding or a failing test, written in its commit and in the runs record.

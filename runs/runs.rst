@@ -1,0 +1,50 @@
+Runs
+====
+
+Every run is the full-size design (two head pipes, 14 SRAMs) through the flow of its commit, at 4 threads.
+Slack is the flow's own report at SS in ``func`` (5% derate, 21 ps setup and 8 ps hold uncertainty), after extraction for routed runs.
+Area is standard-cell area over the core, macros included in the utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL and flow
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - global route overflow
+     - router DRC
+     - cell area (um2), utilization
+     - record
+   * - 1
+     - RTL before the score unit's eighth stage, first flow
+     - GDS
+     - -30.5
+     - -15,781
+     - +10.7
+     - 0
+     - 0
+     - 37,938, 68.4%
+     - :doc:`01_first_layout`
+   * - 2
+     - RTL f519400, flow 089f33c
+     - GDS
+     - +23.7
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 38,739, 69%
+     - :doc:`02_first_signoff`
+   * - 3
+     - RTL 2d9528f, flow 8d0e9de (slew repair after hold)
+     - GDS
+     - +15.9
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 38,642, 69%
+     - :doc:`03_slew_and_pipe`
