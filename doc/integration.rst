@@ -36,15 +36,15 @@ Timing the array
 
 - The models' delay arcs carry no derate, while their setup and hold arcs include the block's own. A top that uses them applies the 5% cell derates itself.
 - Clocks at the top must be propagated. With ideal clocks OpenSTA takes each model's insertion delay off its arcs, which read 66 ps optimistic between instances at SS.
-- The bus budgets (250 ps in and out) count from the mean clock arrival at the block's registers. The mean arrivals in the last rebuild were 243 ps (``clk``) and 261 ps (``ctl_clk``) at SS, and 157 ps and 158 ps at FF. They are written beside each model (``.arrival``).
-- ``make check-array`` builds a top of four abutted instances from the models and times it at SS and FF. Setup and hold between instances are met with over 180 ps and 79 ps to spare.
+- The bus budgets (250 ps in and out) count from the mean clock arrival at the block's registers. The mean arrivals in run 3 were 230 ps (``clk``) and 243 ps (``ctl_clk``) at SS, and 149 ps and 152 ps at FF. They are written beside each model (``.arrival``).
+- ``make check-array`` builds a top of four abutted instances from the models and times it at SS and FF. Between instances run 3 had 254 ps of setup and 193 ps of hold slack at SS, and 484 ps and 80 ps at FF.
 
 Pins and power
 --------------
 
 - The 537 bus pins of each side stand in the middle of the west and east edges, token bits on M4 and result bits on M6. Every east pin is level with its west partner, so abutted instances join without a jog.
 - AXI4-Lite, ``irq``, both clocks, both resets and scan are on the north edge on M5.
-- Supply pins are the M9 straps of the block's mesh (VDD and VSS, 1.6 um wide at a 21.6 um pitch). The top feeds them from its bumps. The static drop budget is 2% per rail for the whole path, so the top's own drop must be added to the block's.
+- Supply pins are the M9 straps of the block's mesh (VDD and VSS, 1.6 um wide at a 10.8 um pitch each). The top feeds them from its bumps. The static drop budget is 2% per rail for the whole path, so the top's own drop must be added to the block's.
 - Signals use M1 to M7 only, and M8 and M9 above the block belong to the supply.
 
 Clocks and resets

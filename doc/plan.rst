@@ -203,10 +203,14 @@ With a 0.54 um core margin and a 3:2 aspect ratio this gives a die of 194.076 x 
 Power grid
 ----------
 
-- M1 and M2 rails on every row, M5 straps at a 10.8 um pitch, and a mesh of 1.6 um straps at a 21.6 um pitch on M8 and M9. The M9 straps are the block's supply pins.
-- M6 and M8 run the same way, so M5 joins M8 through stacked vias and M6 and M7 stay free for signals.
+- M1 and M2 rails on every row, and M5 straps of 0.12 um at a 10.8 um pitch.
+- M8 straps of 0.544 um, VDD and VSS alternating every 2.7 um. The M5 run from a cell to a via stack is then at most 2.7 um, and the M6 and M7 landing pads of the stacks stay under the 0.64 um maximum width of M6.
+- M9 straps of 1.6 um at a 10.8 um pitch, VDD and VSS 5.4 um apart, are the block's supply pins.
+- The M8 straps are placed clear of every end of an M5 strap, at the core and macro edges, because a stack on a strap end breaks the V7 enclosure rule. The macro halo is 0.3 um above and below for the same reason.
+- M6 and M7 carry no straps and stay free for signals.
 - Over each SRAM, M5 straps at 5.4 um pick up the macro's M4 supply pins and climb to the mesh.
 - Via arrays above M5 are spread to the spacing rules with explicit cut pitches.
+- Our own solve with the sign-off resistances gave 1.1% on VDD and 1.0% on VSS at 150 mW. The first grid, 1.6 um M8 straps at 21.6 um, gave 4.55% and 3.06% at sign-off.
 - The static drop limit is 2% per rail at 1.5 mW per SRAM. The block is one level, so the whole budget is its own. An array that adds a level above it must share the 2% between the levels.
 
 Timing budgets

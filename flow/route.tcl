@@ -18,6 +18,11 @@ repair_timing -hold -hold_margin $hold_margin
 # electrical repair runs again after them, and hold once more after that.
 repair_design -slew_margin 10
 repair_timing -hold -hold_margin $hold_margin
+# The second hold pass can again leave a weak hold buffer on a long wire, and
+# extracted wires are slower than these estimates, hence the wider margin and a
+# last hold pass after it.
+repair_design -slew_margin 20
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
