@@ -59,5 +59,5 @@ Feeding the array
 
 - The feeder sends each head's windows as 128 Q, 128 K and 128 V beats, each kind in index order, Q index 0 first. Kinds may interleave.
 - A head's window n+2 must not start before its last result beat of window n has left the east edge, or the tap reports a token overrun and drops the window.
-- A window takes at most 17,000 cycles per head (16,763 measured in the sustained workload).
+- A window takes at most 17,000 cycles per head (16,655 measured in the sustained workload).
 - At a layer change, software sets the hold bit of every pipe, waits until each reports idle, loads the bias tables and scales, and clears hold. A table is 45 rows of 8 staging writes and one commit, about 3,300 core cycles a pipe at four ``ctl_clk`` cycles a write. The feeder may send the first window of the new layer while the tables load, but no second one until the first has started.

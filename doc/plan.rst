@@ -223,6 +223,39 @@ Timing budgets
 
 The design is one flat level, so no hierarchy has to be timed flat.
 
+Verification
+------------
+
+The reference model (``model/attn_model.py``) implements the arithmetic above step by step, and ``model/gen_cases.py`` writes the test cases in ``tests/cases``.
+The self-checking testbench (``tb/``) was written from this specification and the interface note, not from the RTL.
+It drives the buses and the AXI4-Lite slave, compares every result beat with the model, and checks that token and foreign result beats pass through in exactly three cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - contents
+   * - ``test=directed``
+     - format extremes, saturation, integer scores at the maximum, all scores 0.0, V at 448, V at the smallest subnormal, many rescales; also on the other pipe (``+swap``)
+   * - ``test=random``
+     - random windows with the kinds interleaved, in blocks and mixed, with scale and table changes under hold
+   * - ``test=regs``
+     - register map, SLVERR rules, WSTRB, read and write in one cycle, head, scale and commit rules, W1C and ``irq``
+   * - ``test=bringup``
+     - distinct heads per pipe, first window exact and labelled
+   * - ``test=layer``
+     - hold, table load and release, bit-exact across the change
+   * - ``test=seqerr``
+     - a lost K60 with kinds in blocks, an early Q index 0, beats before Q index 0, twenty lost beats
+   * - ``test=overrun``
+     - token and result overruns, NaN events in consecutive cycles and against their clear
+   * - ``test=resets``
+     - each reset alone mid-traffic at its minimum length, the first accepted edge after each, both together, commits and clears against both resets; also from random start states
+   * - ``test=workload``
+     - both pipes and six other heads, window n+2 sent when window n's last beat leaves; prints ``FIGURE window_cycles``
+
+Our own scripts cover what the sign-off command does not measure: the four-state check after reset (``make xcheck``), the scan flush through all 16 chains (``make scan-flush``), insertion delay, skew and clock slew per mode and corner (``make check-clock-tree``), the SLVT share (``make check-vt``), pin sides, layers and level partners on the DEF and the LEF abstract (``make check-pins``, ``make check-abstract``), the floorplan and scan targets (``make check-floorplan``), the Liberty models against full timing (``make check-liberty``) and the four-instance array (``make check-array``).
+
 RTL freeze
 ----------
 

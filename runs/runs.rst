@@ -48,3 +48,13 @@ Area is standard-cell area over the core, macros included in the utilization.
      - 0
      - 38,642, 69%
      - :doc:`03_slew_and_pipe`
+   * - 4
+     - RTL 2d9528f, flow and grid 29bce17
+     - GDS, SIGNOFF PASS
+     - +14.2 (sign-off +18.8)
+     - 0
+     - +6.7 (sign-off +6.8)
+     - 0
+     - 0
+     - 38,707, 69%
+     - :doc:`04_signoff_pass`
