@@ -63,3 +63,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_window_cycles"    # cycles per head per window, sustained
 max = 17000
+
+[[goal]]
+figure = "die_area_um2"           # outline at RTL freeze: 194.076 x 291.114 um at 63% starting utilization
+max = 56500
