@@ -43,7 +43,9 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs {rst_n ctl_rst_n}
 
-read_sdc -read_dir /opt/signoff $::env(SYN_SDC)
+# The constraints source the sign-off helper, which is read from its own folder.
+set helper [expr {[info exists ::env(SIGNOFF_SDC_HELPER)] ? $::env(SIGNOFF_SDC_HELPER) : "/opt/signoff/sdc.tcl"}]
+read_sdc -read_dir [file dirname $helper] $::env(SYN_SDC)
 
 # Port budgets count from the mean clock arrival at the registers, so the estimate puts no tree depth on them.
 # Register paths get 5% beyond the sign-off derate, as room for what placement and routing lose.
