@@ -16,3 +16,12 @@ set bus_outputs [get_ports {tok_out_* res_out_*}]
 set other_outputs [get_ports {s_axi_*ready s_axi_bvalid s_axi_bresp* s_axi_rvalid s_axi_rdata* s_axi_rresp* irq scan_out*}]
 set_load 4 $bus_outputs
 set_load 10 $other_outputs
+
+# SIGN-OFF HELPER
+# The port budgets use the sign-off command's helper for the mean clock arrival. SIGNOFF_SDC_HELPER names
+# another copy of it, and the installed one is the default.
+if {[info exists ::env(SIGNOFF_SDC_HELPER)]} {
+    set signoff_sdc_helper $::env(SIGNOFF_SDC_HELPER)
+} else {
+    set signoff_sdc_helper /opt/signoff/sdc.tcl
+}

@@ -25,7 +25,7 @@ set_case_analysis 0 [get_ports scan_mode]
 source [file join [file dirname [info script]] common.sdc]
 
 # PORT BUDGETS
-source /opt/signoff/sdc.tcl
+source $signoff_sdc_helper
 set core [at_mean_arrival clk]
 set control [at_mean_arrival ctl_clk]
 

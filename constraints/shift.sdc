@@ -26,7 +26,7 @@ source [file join [file dirname [info script]] common.sdc]
 
 # PORT BUDGETS
 # Every port is driven or strobed by the tester at a fifth of the period, on the clock of its own domain.
-source /opt/signoff/sdc.tcl
+source $signoff_sdc_helper
 set core [at_mean_arrival clk]
 set control [at_mean_arrival ctl_clk]
 set budget [expr {0.2 * 10000}]

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] ../../../constraints/func.sdc]
 
-# A clock-path slew limit below what the built tree gives, so every corner must fail.
-set_max_transition -clock_path 40 [get_clocks clk]
+# A clock-path slew limit of 5 ps, which no buffered tree in this kit meets, so
+# every corner must fail whatever tree the build has.
+set_max_transition -clock_path 5 [get_clocks clk]
