@@ -13,13 +13,14 @@ SHELL := /bin/bash
 include $(TOOLS_MK)
 
 CLOCK_VT ?= SL
-export DESIGN BUILD THREADS VT_LIST CLOCK_VT PLATFORM_DIR SDC_FILES NETLIST
+LAYOUT_HOOK ?= tools/layout_hook.tcl
+export DESIGN BUILD THREADS VT_LIST CLOCK_VT PLATFORM_DIR SDC_FILES NETLIST LAYOUT_HOOK
 export FLOW_DIR = flow
 
 STAMPS = $(BUILD)/stamps
 stamp = $(addprefix $(STAMPS)/,$(addsuffix .md5,$(1)))
 
-.PHONY: all synth floorplan grid place cts route finish gds check-floorplan pictures clean FORCE
+.PHONY: all synth floorplan grid place cts route eco finish gds check-floorplan pictures clean FORCE
 all: gds
 .DELETE_ON_ERROR:
 
@@ -31,7 +32,7 @@ $(STAMPS)/%.md5: % FORCE
 	@md5sum $< | cmp -s - $@ || md5sum $< > $@
 
 # STAGES
-setup_files = flow/setup.tcl $(SDC_FILES) $(SDC_SOURCES)
+setup_files = flow/setup.tcl $(LAYOUT_HOOK) $(SDC_FILES) $(SDC_SOURCES)
 
 define run_stage
 	@mkdir -p $(BUILD)/logs
@@ -53,7 +54,10 @@ $(BUILD)/4_cts.odb: $(call stamp,$(BUILD)/3_place.odb $(setup_files) flow/cts.tc
 $(BUILD)/5_route.odb: $(call stamp,$(BUILD)/4_cts.odb $(setup_files) flow/route.tcl)
 	$(call run_stage,flow/route.tcl)
 
-$(BUILD)/6_final.odb: $(call stamp,$(BUILD)/5_route.odb $(setup_files) flow/finish.tcl)
+$(BUILD)/5_2_eco.odb: $(call stamp,$(BUILD)/5_route.odb $(setup_files) flow/eco.tcl)
+	$(call run_stage,flow/eco.tcl)
+
+$(BUILD)/6_final.odb: $(call stamp,$(BUILD)/5_2_eco.odb $(setup_files) flow/finish.tcl)
 	$(call run_stage,flow/finish.tcl)
 
 # The GDS merge replaces each cell's abstract by its layout from the kit.
@@ -66,6 +70,7 @@ grid: $(BUILD)/2_grid.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_2_eco.odb
 finish: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -113,11 +118,11 @@ ci-function:
 	@$(call signoff_verdict,build/signoff/ci-function.log)
 
 ci-flow:
-	$(CI_MAKE) route
+	$(CI_MAKE) eco
 	$(CI_MAKE) ci-report
 	python3 scripts/ci_gate.py $(CI_BUILD)/reports/ci_gate.txt signoff/pending
 
-$(BUILD)/reports/ci_gate.txt $(BUILD)/5_route.v &: $(BUILD)/5_route.odb $(setup_files) flow/ci_report.tcl constraints/shift.sdc
+$(BUILD)/reports/ci_gate.txt $(BUILD)/5_2_eco.v &: $(BUILD)/5_2_eco.odb $(setup_files) flow/ci_report.tcl constraints/shift.sdc
 	$(call run_stage,flow/ci_report.tcl)
 
 ci-report: $(BUILD)/reports/ci_gate.txt
@@ -133,20 +138,24 @@ ci-floorplan:
 
 # The clock tree's cells have a threshold of their own, so their libraries join the check.
 ci-equivalence:
-	$(CI_MAKE) equiv EQ_NETLIST=$(CI_BUILD)/5_route.v EQ_SCAN=1 VT_LIST="$(sort $(VT_LIST) $(CLOCK_VT))"
+	$(CI_MAKE) equiv EQ_NETLIST=$(CI_BUILD)/5_2_eco.v EQ_SCAN=1 VT_LIST="$(sort $(VT_LIST) $(CLOCK_VT))"
 include scripts/checks.mk
 
 # HAND-OFF VIEWS
 # Each corner's Liberty and SPEF come from a session with that corner alone.
 VIEWS ?= $(BUILD)/views
 VIEW_CORNERS = SS TT FF
+VIEW_MODES = func shift
 VIEW_HOOK ?= tools/views_hook.tcl
 STA ?= sta
 export VIEWS VIEW_HOOK
 view_inputs = $(call stamp,$(BUILD)/6_final.odb $(SDC_FILES) $(SDC_SOURCES))
+VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v $(foreach mode,$(VIEW_MODES),_$(mode).sdc) \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
 
 .PHONY: views check-abstract check-liberty check-array
-.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef $(VIEWS)/$(DESIGN)_$(corner).arrival)
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef $(VIEWS)/$(DESIGN)_$(corner).arrival) \
+  $(call stamp,$(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc))
 
 $(VIEWS)/$(DESIGN)_%.lib: $(view_inputs) $(call stamp,flow/timing_view.tcl $(VIEW_HOOK))
 	@mkdir -p $(VIEWS)/logs
@@ -154,17 +163,23 @@ $(VIEWS)/$(DESIGN)_%.lib: $(view_inputs) $(call stamp,flow/timing_view.tcl $(VIE
 
 $(VIEWS)/$(DESIGN)_%.spef $(VIEWS)/$(DESIGN)_%.arrival: $(VIEWS)/$(DESIGN)_%.lib ;
 
-$(VIEWS)/$(DESIGN).lef: $(view_inputs) $(call stamp,flow/abstract_view.tcl)
+$(VIEWS)/$(DESIGN).lef: $(call stamp,$(BUILD)/6_final.odb flow/abstract_view.tcl)
 	@mkdir -p $(VIEWS)/logs
 	$(PNR) -no_splash -no_init -threads $(THREADS) -exit flow/abstract_view.tcl 2>&1 | tee $(VIEWS)/logs/abstract_view.log
 
-$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc: $(VIEWS)/$(DESIGN).lef ;
+$(VIEWS)/$(DESIGN).v: $(VIEWS)/$(DESIGN).lef ;
+
+# Each mode's constraints are written at SS with the SS parasitics, where the
+# port budgets pick their reference registers.
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_SS.lib $(call stamp,constraints/%.sdc $(SDC_SOURCES) flow/constraints_view.tcl)
+	@mkdir -p $(VIEWS)/logs
+	VIEW_MODE=$* $(PNR) -no_splash -no_init -threads $(THREADS) -exit flow/constraints_view.tcl 2>&1 | tee $(VIEWS)/logs/constraints_view_$*.log
 
 $(VIEWS)/$(DESIGN).gds: $(BUILD)/6_final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-views: $(addprefix $(VIEWS)/$(DESIGN),.lef .v .sdc .gds $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+views: $(VIEW_FILES)
 
 # VIEW CHECKS
 check-abstract: $(VIEWS)/$(DESIGN).lef
@@ -185,14 +200,19 @@ check-liberty: $(VIEWS)/$(DESIGN).v $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(
 	done; \
 	exit $$failed
 
-check-array: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib
+# The test top takes its pitch from the routed database's DEF, which the
+# abstract's width must equal.
+check-array: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib
 	@failed=0; \
 	for corner in SS FF; do \
 	  ARRAY_CORNER=$$corner ARRAY_LIBERTY=$(VIEWS)/$(DESIGN)_$$corner.lib ARRAY_ARRIVAL=$(VIEWS)/$(DESIGN)_$$corner.arrival \
-	  ARRAY_DIR=$(VIEWS)/array \
+	  ARRAY_LEF=$(VIEWS)/$(DESIGN).lef ARRAY_DIE_DEF=$(BUILD)/6_final.def ARRAY_DIR=$(VIEWS)/array \
 	    $(STA) -no_splash -threads $(THREADS) -exit scripts/array_check.tcl 2>&1 | tee $(VIEWS)/logs/array_check_$$corner.log || failed=1; \
 	done; \
 	exit $$failed
+
+# The bad inputs of the view checks are derived from these views.
+check-negatives: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_SS.lib
 
 # DOCUMENT PICTURE
 # The small picture in the README is generated from the final layout picture.
@@ -209,11 +229,20 @@ model-test:
 
 # SIGN-OFF
 # A clean rebuild of the block to GDS and views, the sign-off command, then the
-# project's own checks of what the command does not measure.
+# project's own checks of what the command does not measure. The command's
+# figures of this run go to runs/signoff.csv.
+SIGNOFF_JOBS ?= 4
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) --no-print-directory gds views
 	status=0; \
-	signoff run signoff/cisticola_attn.toml -j 4 -D build=$(BUILD) || status=1; \
-	$(MAKE) --no-print-directory -k model-test xcheck check-floorplan checks check-abstract check-liberty check-array || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --record || status=1; \
+	$(MAKE) --no-print-directory -k model-test xcheck check-floorplan checks check-abstract check-liberty check-array \
+	  check-negatives || status=1; \
 	exit $$status
+
+# RELEASE
+# The release is the signed-off clean rebuild, with the table of its views.
+.PHONY: release
+release: signoff
+	$(MAKE) --no-print-directory release-record RELEASE_TABLE=runs/release_views.rst

@@ -2,22 +2,37 @@ source $::env(FLOW_DIR)/setup.tcl
 load_stage 3_place
 set block [ord::get_db_block]
 
-# SRAM CLOCK PINS
-# The tree builder would give the macros a tree of their own, clocked well ahead
-# of their launch flops. Their clock pins are taken off before the tree and
-# joined to it afterwards, next to the leaf of the flops that launch them.
-set sram_clock_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm clk]
-    lappend sram_clock_pins $pin
-    $pin disconnect
+# PORT BUFFERS
+# Setup repair takes port buffers out as plain repeaters, or rebuilds them as
+# inverters, and every port must meet a buffer ahead of its logic, so they are
+# kept as they are from here on. Output buffers drive the port load and wire at
+# SS, which the smallest buffer can't within the slew limit, so they become
+# BUFx4 first.
+set output_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      $inst swapMaster $output_buffer
+    }
+    $inst setDoNotTouch 1
   }
 }
+detailed_placement
 
 # CLOCK TREES
 # The tree is built from buffers of the lowest threshold, since its insertion
 # delay is bounded for abutment and 5% of it is lost to derates on every path.
+# The SRAM clock pins stay on the clock net, so the tree builder puts them on
+# leaves that it sizes and balances them with the registers. Without a skew
+# bound the builder spends skew on data paths, which costs hold cells at FF.
 set tree_vt $::env(CLOCK_VT)
 foreach cell {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f} {
   unset_dont_use [get_lib_cells */${cell}_ASAP7_75t_$tree_vt]
@@ -27,80 +42,10 @@ clock_tree_synthesis \
   -buf_list [list BUFx4f_ASAP7_75t_$tree_vt BUFx6f_ASAP7_75t_$tree_vt BUFx8_ASAP7_75t_$tree_vt \
     BUFx12f_ASAP7_75t_$tree_vt BUFx16f_ASAP7_75t_$tree_vt] \
   -sink_clustering_size 32 \
-  -sink_clustering_max_diameter 40
+  -sink_clustering_max_diameter 40 \
+  {*}[clock_tree_options 35]
 
-# Repair may have put buffers after the launch flop, so the search walks back
-# through them.
-proc launch_flop {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    if {[string match SDFH* [[$driver getMaster] getName]]} {
-      return $driver
-    }
-    set input [$driver findITerm A]
-    if {$input eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
-
-# Each clock pin gets a leaf buffer of its own beside the macro, fed from the
-# net ahead of the launch flops' leaf, so the macro's pin load and wire do not
-# slow that leaf.
 set db [ord::get_db]
-set sram_clock_buffer [$db findMaster BUFx12f_ASAP7_75t_$tree_vt]
-set index 0
-foreach pin $sram_clock_pins {
-  set macro [$pin getInst]
-  set flop ""
-  foreach input {ce_in we_in addr_in[0]} {
-    set flop [launch_flop [$macro findITerm $input]]
-    if {$flop ne ""} {
-      break
-    }
-  }
-  if {$flop eq ""} {
-    error "[$macro getName]: no control input is launched by a flop"
-  }
-  set leaf_net [[$flop findITerm CLK] getNet]
-  set leaf_buffer ""
-  foreach iterm [$leaf_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set leaf_buffer [$iterm getInst]
-    }
-  }
-  set feed_net [[$leaf_buffer findITerm A] getNet]
-
-  set buffer [odb::dbInst_create $block $sram_clock_buffer sram_clock_buffer_$index]
-  set net [odb::dbNet_create $block sram_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed_net
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  set pin_box [$pin getBBox]
-  set macro_box [$macro getBBox]
-  if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
-    set y [expr {[$macro_box yMin] - [ord::microns_to_dbu 3.0]}]
-  } else {
-    set y [expr {[$macro_box yMax] + [ord::microns_to_dbu 2.5]}]
-  }
-  $buffer setLocation [$pin_box xMin] $y
-  $buffer setPlacementStatus PLACED
-  incr index
-}
-global_connect
-detailed_placement
 
 # CONTROL CLOCK DELAY
 # The ctl_clk tree is far smaller than the clk tree. Buffers ahead of its root
@@ -140,13 +85,185 @@ detailed_placement
 estimate_parasitics -placement
 read_constraints 1
 
+# SCAN ORDER
+# Chains were stitched by location before the tree existed, so neighbours in a
+# chain can sit on leaves far apart in arrival, and every shift path where the
+# capturing flop is clocked later needs hold cells. Each chain is put in order
+# of falling clock arrival, leaf by leaf, which keeps its members and length.
+proc chain_successor {net} {
+  set seen {}
+  set front [list $net]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach current $front {
+      foreach bterm [$current getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+          return [list port $bterm]
+        }
+      }
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+          return [list flop $inst]
+        }
+        if {[regexp {^(BUF|HB)} $master]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL" && [lsearch -exact $seen $output] < 0} {
+            lappend seen $output
+            lappend next $output
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return [list none ""]
+}
+
+proc sync_first_stage {inst} {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] in {rst_n ctl_rst_n}} {
+      return 1
+    }
+  }
+  return 0
+}
+
+estimate_parasitics -placement
+set moved_links 0
+for {set chain 0} {$chain < 16} {incr chain} {
+  set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+
+  # Present order, from the scan input to the scan output.
+  set flops {}
+  set net $in_net
+  while 1 {
+    lassign [chain_successor $net] kind object
+    if {$kind eq "port"} {
+      break
+    }
+    if {$kind ne "flop"} {
+      error "scan chain $chain broken after net [$net getName]"
+    }
+    lappend flops $object
+    set net [[$object findITerm QN] getNet]
+  }
+
+  # The first SI pin's net, and the pin that starts the path to the scan
+  # output. The path is walked back from the port through buffers that serve
+  # it alone, so a buffer that also drives logic keeps its input.
+  set first_input [[[lindex $flops 0] findITerm SI] getNet]
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  set out_pin ""
+  set net [$out_port getNet]
+  while 1 {
+    set driver ""
+    set sinks [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr sinks
+      }
+    }
+    if {$sinks != 1 || $driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      break
+    }
+    set out_pin [$driver findITerm A]
+    set net [$out_pin getNet]
+  }
+
+  # Leaves in order of falling mean arrival, members in their stitched order.
+  array unset leaf_members
+  array unset leaf_sum
+  set leaves {}
+  foreach inst $flops {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {![info exists leaf_members($leaf)]} {
+      lappend leaves $leaf
+      set leaf_sum($leaf) 0.0
+    }
+    lappend leaf_members($leaf) $inst
+    set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == CLK"]
+    set leaf_sum($leaf) [expr {$leaf_sum($leaf) + [get_property $pin arrival_max_rise]}]
+  }
+  set keyed {}
+  foreach leaf $leaves {
+    lappend keyed [list $leaf [expr {$leaf_sum($leaf) / [llength $leaf_members($leaf)]}]]
+  }
+  set order {}
+  foreach entry [lsort -real -decreasing -index 1 $keyed] {
+    lappend order {*}$leaf_members([lindex $entry 0])
+  }
+  foreach end {0 end} inward {1 end-1} {
+    if {[sync_first_stage [lindex $order $end]]} {
+      set held [lindex $order $end]
+      lset order $end [lindex $order $inward]
+      lset order $inward $held
+    }
+  }
+
+  # Relink the SI pins, then the chain's output.
+  set net $first_input
+  foreach inst $order {
+    set pin [$inst findITerm SI]
+    if {[$pin getNet] ne $net} {
+      $pin disconnect
+      $pin connect $net
+      incr moved_links
+    }
+    set net [[$inst findITerm QN] getNet]
+  }
+  if {$out_pin ne ""} {
+    $out_pin disconnect
+    $out_pin connect $net
+  } else {
+    $out_port disconnect
+    $out_port connect $net
+  }
+  puts "SCAN chain $chain: [llength $order] flops on [llength $leaves] leaves"
+}
+puts "SCAN $moved_links shift links moved"
+
+# Buffers that fed only moved SI pins are left without loads.
+set removed 1
+while {$removed > 0} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0)} {
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+    }
+  }
+}
+repair_design -slew_margin 10
+detailed_placement
+estimate_parasitics -placement
+
 # TIMING REPAIR
+# Hold repair pads only the ends that miss the margin. By default it also pads
+# ends that meet it narrowly, which took over 5,000 cells in the routing stage.
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
 # Hold buffers on long wires can break the slew limit at SS, so the
 # electrical repair runs again after them, and hold once more after that.
 repair_design -slew_margin 10
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
 detailed_placement
 check_placement -verbose
 

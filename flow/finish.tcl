@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
-load_stage 5_route 1
+load_stage 5_2_eco 1
 
 # FILL
 # Only filler cells go in after routing, since decap cells can break spacing to
@@ -27,3 +27,25 @@ write_spef $build/6_final.spef
 read_constraints 1
 read_spef $build/6_final.spef
 report_stage 6_final
+
+# HOLD CELLS
+# The hold repair names the buffers that it inserts, so they are counted by name.
+array set hold_cells {}
+set hold_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match hold* [$inst getName]]} {
+    continue
+  }
+  set master [$inst getMaster]
+  incr hold_cells([$master getName])
+  set hold_area [expr {$hold_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set handle [open $build/reports/6_final_hold.rpt w]
+set total 0
+foreach name [lsort [array names hold_cells]] {
+  puts $handle [format "%-24s %6d" $name $hold_cells($name)]
+  incr total $hold_cells($name)
+}
+puts $handle [format "%-24s %6d  %.1f um2" total $total $hold_area]
+close $handle
+puts [exec cat $build/reports/6_final_hold.rpt]

@@ -13,16 +13,18 @@ estimate_parasitics -global_routing
 read_constraints 1
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
 # Hold buffers on long wires can break the slew limit at SS, so the
 # electrical repair runs again after them, and hold once more after that.
 repair_design -slew_margin 10
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
 # The second hold pass can again leave a weak hold buffer on a long wire, and
-# extracted wires are slower than these estimates, hence the wider margin and a
-# last hold pass after it.
+# extracted wires are slower than these estimates, hence the wider margin. The
+# last hold pass is followed by one more electrical pass, and the routed ECO
+# stage mends the hold that this costs.
 repair_design -slew_margin 20
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
+repair_design -slew_margin 20
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

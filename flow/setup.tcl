@@ -3,6 +3,9 @@ set platform $::env(PLATFORM_DIR)
 set build $::env(BUILD)
 set_thread_count $::env(THREADS)
 
+# The layout tool's own options and steps come from its hook.
+source $::env(LAYOUT_HOOK)
+
 # Liberty file names differ by group and release, so build them per corner.
 # The clock tree has a threshold of its own (CLOCK_VT), whose cells serve the
 # tree alone.
