@@ -2,8 +2,19 @@ set design $::env(DESIGN)
 set corner $::env(ARRAY_CORNER)
 set out_dir $::env(ARRAY_DIR)
 set instances 4
+set tolerance 0.0005
 set nldm $::env(PLATFORM_DIR)/lib/NLDM
 file mkdir $out_dir
+set failures 0
+proc check {ok message} {
+  global failures
+  if {$ok} {
+    puts "ok    $message"
+  } else {
+    puts "FAIL  $message"
+    incr failures
+  }
+}
 
 # LIBRARIES
 # The model goes first, since the first library sets the units of the
@@ -76,6 +87,71 @@ puts $handle [join [concat $declarations $wires $bodies] "\n"]
 puts $handle "endmodule"
 close $handle
 
+# ARRAY_TOP names a test top written elsewhere, which is checked in place of this one.
+if {[info exists ::env(ARRAY_TOP)] && $::env(ARRAY_TOP) ne ""} {
+  set verilog $::env(ARRAY_TOP)
+}
+
+# PITCH
+# The chip steps the instances by the die of the routed database, so the test
+# top takes its pitch from the DEF of that database, and the abstract that the
+# chip floorplan reads must have the same width.
+set units ""
+set pitch ""
+set handle [open $::env(ARRAY_DIE_DEF)]
+while {[gets $handle line] >= 0} {
+  regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units
+  if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $line -> x1 y1 x2 y2]} {
+    set pitch [expr {double($x2 - $x1) / $units}]
+    break
+  }
+}
+close $handle
+if {$units eq "" || $pitch eq ""} {
+  puts "FAIL  no rectangular DIEAREA after the units in $::env(ARRAY_DIE_DEF)"
+  exit 1
+}
+for {set index 0} {$index < $instances} {incr index} {
+  set origin(slice$index) [expr {$index * $pitch}]
+}
+
+# ABSTRACT
+# Only the die size and the shapes of the bus pins are read.
+set abstract_width ""
+set pin ""
+set layer ""
+array unset shapes
+set handle [open $::env(ARRAY_LEF)]
+while {[gets $handle line] >= 0} {
+  set words [regexp -all -inline {\S+} $line]
+  switch -- [lindex $words 0] {
+    SIZE {
+      set abstract_width [lindex $words 1]
+    }
+    PIN {
+      set pin [lindex $words 1]
+    }
+    LAYER {
+      set layer [lindex $words 1]
+    }
+    RECT {
+      if {[regexp {^(tok|res)_(in|out)_} $pin]} {
+        lappend shapes($pin) [list $layer {*}[lrange $words 1 4]]
+      }
+    }
+    END {
+      if {[lindex $words 1] eq $pin} {
+        set pin ""
+      }
+    }
+  }
+}
+close $handle
+if {$abstract_width eq "" || [array size shapes] == 0} {
+  puts "FAIL  no SIZE or no bus pin shapes in $::env(ARRAY_LEF)"
+  exit 1
+}
+
 set handle [open $::env(ARRAY_ARRIVAL)]
 foreach {clock arrival} [read $handle] {
   set ::port_arrival($clock) $arrival
@@ -85,6 +161,61 @@ read_verilog $verilog
 link_design $top
 read_sdc scripts/array_check.sdc
 
+# ABUTMENT
+# Each east bus pin of an instance must be on one net with its partner on the
+# next instance and nothing else, and the two pin shapes must touch at the pitch.
+puts "\nFour abutted instances at a pitch of [format %.3f $pitch] um, abstract [file tail $::env(ARRAY_LEF)]"
+check [expr {abs($pitch - $abstract_width) < $tolerance}] \
+  [format "instance pitch %.3f um equals the die width %.3f um of the abstract" $pitch $abstract_width]
+set joined 0
+set apart {}
+set touching 0
+set open_pins {}
+for {set index 0} {$index < $instances - 1} {incr index} {
+  set west slice$index
+  set east slice[expr {$index + 1}]
+  foreach pin [get_pins [list $west/tok_out_* $west/res_out_*]] {
+    set name [get_name $pin]
+    set partner [string map {_out_ _in_} $name]
+    set members [lmap member [get_pins -of_objects [get_nets -of_objects $pin]] { get_full_name $member }]
+    set ports [get_ports -quiet -of_objects [get_nets -of_objects $pin]]
+    if {[lsort $members] eq [lsort [list $west/$name $east/$partner]] && [llength $ports] == 0} {
+      incr joined
+    } else {
+      lappend apart "$west/$name"
+    }
+    if {![info exists shapes($name)] || ![info exists shapes($partner)]} {
+      lappend open_pins "$west/$name"
+      continue
+    }
+    set met 1
+    foreach shape $shapes($name) {
+      lassign $shape layer x1 y1 x2 y2
+      set found 0
+      foreach other $shapes($partner) {
+        lassign $other other_layer other_x1 other_y1 other_x2 other_y2
+        if {$layer eq $other_layer && abs($y1 - $other_y1) < $tolerance && abs($y2 - $other_y2) < $tolerance &&
+            abs($x2 + $origin($west) - $other_x1 - $origin($east)) < $tolerance} {
+          set found 1
+        }
+      }
+      set met [expr {$met && $found}]
+    }
+    if {$met} {
+      incr touching
+    } else {
+      lappend open_pins "$west/$name"
+    }
+  }
+}
+proc offenders {names} {
+  return [expr {[llength $names] ? ", [llength $names] not (first: [lrange $names 0 2])" : ""}]
+}
+check [expr {[llength $apart] == 0 && $joined > 0}] \
+  "$joined east bus pins joined directly to the west pin of the next instance[offenders $apart]"
+check [expr {[llength $open_pins] == 0 && $touching > 0}] \
+  "$touching east bus pins touch their partner's shape at the pitch[offenders $open_pins]"
+
 # TIMING
 # Every path is checked, and those between instances are reported apart.
 set links {}
@@ -92,9 +223,9 @@ for {set index 0} {$index < $instances - 1} {incr index} {
   set east slice[expr {$index + 1}]
   lappend links [get_pins [list $east/tok_in_* $east/res_in_*]]
 }
-set failures 0
 puts "\nFour abutted instances at $corner, timed from [file tail $::env(ARRAY_LIBERTY)]"
 puts [format "%-28s %12s %12s" paths setup_ps hold_ps]
+set missed {}
 foreach {label through} [list "between instances" [concat {*}$links] "all" {}] {
   set slacks {}
   foreach side {max min} {
@@ -112,10 +243,13 @@ foreach {label through} [list "between instances" [concat {*}$links] "all" {}] {
     }
     lappend slacks $slack
     if {$slack eq "none" || $slack < 0} {
-      incr failures
+      lappend missed "[expr {$side eq "max" ? "setup" : "hold"}] $label: $slack"
     }
   }
   puts [format "%-28s %12s %12s" $label {*}[lmap slack $slacks { if {$slack eq "none"} { set slack } else { format %.2f $slack } }]]
+}
+foreach miss $missed {
+  check 0 "slack $miss"
 }
 
 foreach side {max min} {
@@ -123,8 +257,8 @@ foreach side {max min} {
 }
 check_setup -verbose -unconstrained_endpoints
 if {$failures} {
-  puts "array_check $corner: $failures of the slacks above missed or not found"
+  puts "array_check $corner: $failures failed"
   exit 1
 }
-puts "array_check $corner: setup and hold met"
+puts "array_check $corner: abutment checked, setup and hold met"
 exit 0

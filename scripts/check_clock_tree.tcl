@@ -207,6 +207,7 @@ foreach clock [all_clocks] {
   set limit [expr {[info exists slew_limit($name)] ? [format "limit %.1f" $slew_limit($name)] : "no limit"}]
   puts [format "%-8s %6d %6d %6d %8.1f %8.1f %8.1f %14s %5.1f %s, at %s" $name $count(leaf,$name) $gates $pin_count($name) \
     $low $high $skew $gate_range [lindex $worst_slew($name) 0] $limit [lindex $worst_slew($name) 1]]
+  puts "         earliest sink $low_pin, latest sink [lindex $latest(leaf,$name) 1]"
   if {$high > $insertion_limit} {
     fail [format "%s insertion delay %.1f ps at %s, over %.0f ps" $name $high $high_pin $insertion_limit]
   }

@@ -171,14 +171,27 @@ def main(path):
               f"{edge} pins on {' or '.join(sorted(layers))}",
               [name for name in present if not {shape[0] for shape in signal[name]} <= layers])
 
-    # Abutted instances join west to east, so each pair must match in layer and height.
-    def rows(name):
-        return sorted((shape[0], round(shape[2], 3), round(shape[4], 3)) for shape in signal[name])
+    # PARTNERS
+    # Abutted instances join west to east, so every bus pin needs its partner on
+    # the other edge, at the same height and on the same layer.
+    bus_in = [name for name in signal if re.match(r"(tok|res)_in_", name)]
+    bus_out = [name for name in signal if re.match(r"(tok|res)_out_", name)]
+    single = [name for name in bus_in if name.replace("_in_", "_out_", 1) not in signal]
+    single += [name for name in bus_out if name.replace("_out_", "_in_", 1) not in signal]
+    check(not single, "every bus pin has its partner on the other edge", single)
 
-    pairs = [(name, name.replace("_in_", "_out_", 1)) for name in west]
-    pairs = [(name, partner) for name, partner in pairs if name in signal and partner in signal]
-    unlevel = [name for name, partner in pairs if rows(name) != rows(partner)]
+    def heights(name):
+        return sorted((round(shape[2], 3), round(shape[4], 3)) for shape in signal[name])
+
+    def layers(name):
+        return {shape[0] for shape in signal[name]}
+
+    pairs = [(name, name.replace("_in_", "_out_", 1)) for name in bus_in]
+    pairs = [(name, partner) for name, partner in pairs if partner in signal]
+    unlevel = [name for name, partner in pairs if heights(name) != heights(partner)]
     check(not unlevel, f"east pins level with their west partners ({len(pairs)} pairs)", unlevel)
+    crossed = [name for name, partner in pairs if layers(name) != layers(partner)]
+    check(not crossed, "east pins on the layer of their west partners", crossed)
 
     high = [name for name, shapes in signal.items() if not {shape[0] for shape in shapes} <= SIGNAL_LAYERS]
     check(not high, "signal pins on M1 to M7 only", high)

@@ -24,3 +24,20 @@ check-pins: $(BUILD)/6_final.def
 
 scan-flush: $(BUILD)/6_final.odb
 	SCAN_DIR=$(CHECK_DIR)/scan_flush $(PYTHON_EXE) scripts/scan_flush.py $(BUILD)/6_final.v
+
+# BAD INPUTS
+# Every own check runs on its bad inputs in tests/cases/checks and must fail on
+# each for the reason that the input was made for. The view checks take theirs
+# from the views, which the VIEW CHECKS section adds as prerequisites.
+NEGATIVE_DIR ?= $(CHECK_DIR)/negatives
+
+.PHONY: check-negatives release-record
+check-negatives: $(BUILD)/6_final.odb $(BUILD)/3_place.odb
+	NEGATIVE_DIR=$(NEGATIVE_DIR) PNR="$(PNR)" STA="$(STA)" FOUR_STATE_SIM="$(FOUR_STATE_SIM)" RTL_FILES="$(RTL_FILES)" \
+	  bash scripts/check_negatives.sh
+
+# RELEASE RECORD
+# The record takes the views as they stand, and fails on a missing one.
+RELEASE_TABLE ?= $(VIEWS)/release_views.rst
+release-record:
+	python3 scripts/release_record.py --output $(RELEASE_TABLE) $(VIEWS) $(notdir $(VIEW_FILES))

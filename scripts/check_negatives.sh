@@ -1,0 +1,142 @@
+#!/bin/bash
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+out=${NEGATIVE_DIR:?NEGATIVE_DIR must name the folder for the runs}
+design=${DESIGN:?}
+build=${BUILD:?}
+views=${VIEWS:?}
+pnr=${PNR:?PNR must name the layout tool command}
+sta=${STA:?}
+python=${PYTHON_EXE:-python3}
+rtl_files=${RTL_FILES:?}
+cases=tests/cases/checks
+mkdir -p "$out"
+missed=()
+count=0
+
+# A case passes when the check exits non-zero and its log holds every reason.
+# Usage: expect NAME REASON... -- COMMAND...
+expect() {
+  local name=$1
+  shift
+  local reasons=()
+  while [ "$1" != "--" ]; do
+    reasons+=("$1")
+    shift
+  done
+  shift
+  local log=$out/$name.log
+  "$@" < /dev/null > "$log" 2>&1
+  local status=$?
+  local absent=()
+  for reason in "${reasons[@]}"; do
+    grep -Eq -- "$reason" "$log" || absent+=("$reason")
+  done
+  count=$((count + 1))
+  if [ $status -ne 0 ] && [ ${#absent[@]} -eq 0 ]; then
+    printf 'ok    %-22s %s\n' "$name" "$(grep -Em1 -- "${reasons[0]}" "$log" | cut -c1-150)"
+  else
+    printf 'FAIL  %-22s exit %d, reasons not found: %s (log %s)\n' "$name" $status "${absent[*]:-none}" "$log"
+    missed+=("$name")
+  fi
+}
+
+# A derived input that can't be made counts as a missed case.
+derive() {
+  local name=$1
+  shift
+  if ! "$@" > "$out/derive_$name.log" 2>&1; then
+    printf 'FAIL  %-22s bad input not derived (log %s)\n' "$name" "$out/derive_$name.log"
+    missed+=("$name")
+  fi
+}
+
+# PINS ON THE DEF AND THE ABSTRACT
+expect pins_def 'FAIL  north pins on the north edge .*scan_out\[3\]' -- \
+  python3 scripts/check_pins.py $cases/misplaced_pins.def
+expect abstract_misplaced 'FAIL  east pins level with their west partners' 'FAIL  east pins on the east edge' \
+  'FAIL  signal pins on M1 to M7 only' 'FAIL  supply pins on M9' -- \
+  python3 scripts/check_pins.py $cases/misplaced_pins.lef
+
+derive abstract python3 $cases/derive.py abstract "$views/$design.lef" "$out/abstract"
+expect abstract_moved_pin 'FAIL  east pins level with their west partners' 'check_pins: 1 failed' -- \
+  python3 scripts/check_pins.py "$out/abstract/moved_pin.lef"
+expect abstract_off_edge 'FAIL  east pins on the east edge' 'check_pins: 1 failed' -- \
+  python3 scripts/check_pins.py "$out/abstract/off_edge.lef"
+expect abstract_wrong_layer 'FAIL  east pins on the layer of their west partners' 'check_pins: 1 failed' -- \
+  python3 scripts/check_pins.py "$out/abstract/wrong_layer.lef"
+expect abstract_no_partner 'FAIL  every bus pin has its partner on the other edge \(1: res_in_valid\)' -- \
+  python3 scripts/check_pins.py "$out/abstract/missing_partner.lef"
+
+# CLOCK TREE
+expect clock_tree_skew 'FAIL  clk skew [0-9.]+ ps from .* to .*u_macro/clk, over 60 ps' -- \
+  env CHECK_DB="$build/6_final.odb" CHECK_SPEF="$build/6_final.spef" CHECK_CORNER=FF \
+  CHECK_SDC=$cases/slow_sram_clock.sdc CHECK_DIR="$out/clock_tree" \
+  $pnr -no_splash -no_init -threads 2 -exit scripts/check_clock_tree.tcl
+expect clock_tree_slew 'FAIL  clk slew over the clock-path limit of 5.0 ps' -- \
+  env CHECK_DB="$build/6_final.odb" CHECK_SPEF="$build/6_final.spef" CHECK_CORNER=FF \
+  CHECK_SDC=$cases/clock_slew_limit.sdc CHECK_DIR="$out/clock_tree" \
+  $pnr -no_splash -no_init -threads 2 -exit scripts/check_clock_tree.tcl
+
+# THRESHOLD SHARE
+expect vt_share 'FAIL  SLVT share 30.0% over 28%' -- \
+  env CHECK_DB=$cases/slvt_heavy.def $pnr -no_splash -no_init -exit scripts/check_vt.tcl
+
+# SCAN FLUSH
+expect scan_flush 'chain  5: +3 flops, +[0-9]+ bits compared, +[1-9][0-9]* wrong' 'scan_flush: FAIL' -- \
+  env SCAN_DIR="$out/scan_flush" $python scripts/scan_flush.py $cases/scan_enable_cut.v
+
+# FLOORPLAN
+derive floorplan env FAULT_SOURCE="$build/3_place.odb" FAULT_DB="$out/turned_macro.odb" \
+  $pnr -no_splash -no_init -exit $cases/turn_macro.tcl
+expect floorplan_orientation 'FAIL  \S+u_macro orientation R0 \(R180\)' -- \
+  env CHECK_DB="$out/turned_macro.odb" $pnr -no_splash -no_init -exit scripts/check_floorplan.tcl
+
+# LIBERTY AGAINST FULL TIMING
+mkdir -p "$out/liberty"
+derive liberty_layout env CHECK_CORNER=SS CHECK_SIDE=layout CHECK_TABLE="$out/liberty/layout_SS.txt" \
+  CHECK_NETLIST="$views/$design.v" CHECK_SPEF="$views/${design}_SS.spef" \
+  $sta -no_splash -threads 2 -exit scripts/check_liberty.tcl
+derive liberty_table python3 $cases/derive.py liberty-table "$out/liberty/layout_SS.txt" "$out/liberty/shifted_SS.txt"
+expect liberty_arc 'FAIL  \S+ setup_rise: layout [-0-9.]+, model [-0-9.]+, difference -(9|10)\.[0-9]+ ps' \
+  'check_liberty SS: 1 arcs off' -- \
+  env CHECK_CORNER=SS CHECK_SIDE=model CHECK_TABLE="$out/liberty/shifted_SS.txt" CHECK_LIBERTY="$views/${design}_SS.lib" \
+  $sta -no_splash -threads 2 -exit scripts/check_liberty.tcl
+
+# FOUR-INSTANCE ARRAY
+array=(env ARRAY_CORNER=SS ARRAY_LIBERTY="$views/${design}_SS.lib" ARRAY_ARRIVAL="$views/${design}_SS.arrival"
+  ARRAY_DIE_DEF="$build/6_final.def")
+expect array_pitch 'FAIL  instance pitch [0-9.]+ um equals the die width [0-9.]+ um of the abstract' 'array_check SS: 1 failed' -- \
+  "${array[@]}" ARRAY_LEF="$out/abstract/wide_die.lef" ARRAY_DIR="$out/array_pitch" \
+  $sta -no_splash -threads 2 -exit scripts/array_check.tcl
+# The buffered top is derived from the one that a run on the views writes,
+# whatever that run finds.
+rm -f "$out/array_top/${design}_array.v"
+"${array[@]}" ARRAY_LEF="$views/$design.lef" ARRAY_DIR="$out/array_top" \
+  $sta -no_splash -threads 2 -exit scripts/array_check.tcl < /dev/null > "$out/array_top.log" 2>&1
+derive array_buffer python3 $cases/derive.py array-top "$out/array_top/${design}_array.v" "$out/array_top/buffered.v"
+expect array_buffer 'FAIL  [0-9]+ east bus pins joined directly to the west pin of the next instance, 1 not \(first: slice1/tok_out_valid\)' -- \
+  "${array[@]}" ARRAY_LEF="$views/$design.lef" ARRAY_DIR="$out/array_buffer" ARRAY_TOP="$out/array_top/buffered.v" \
+  $sta -no_splash -threads 2 -exit scripts/array_check.tcl
+
+# FOUR-STATE CHECK AFTER RESET
+derive xcheck python3 $cases/derive.py egress-reset rtl/egress_slot.sv "$out/xcheck_rtl/egress_slot.sv"
+expect xcheck 'XCHECK FAIL [0-9]+: tok_out_valid [01] res_out_valid x' 'xcheck: FAIL' -- \
+  env XCHECK_DIR="$out/xcheck" RTL_FILES="${rtl_files//rtl\/egress_slot.sv/$out/xcheck_rtl/egress_slot.sv}" \
+  FOUR_STATE_SIM="${FOUR_STATE_SIM:?}" bash tests/xcheck.sh
+
+# CI GATE
+expect ci_gate 'FAIL  unrouted_nets 3 \(no pending row flow_unrouted' -- \
+  python3 scripts/ci_gate.py $cases/unrouted_gate.txt /dev/null
+
+# RELEASE RECORD
+mkdir -p "$out/release"
+cp "$views/$design.lef" "$out/release/"
+expect release_missing "FAIL  view $design.v is missing" -- \
+  python3 scripts/release_record.py --output "$out/release/table.rst" "$out/release" "$design.lef" "$design.v"
+
+echo "check_negatives: $count cases, ${#missed[@]} did not fail as expected${missed[*]:+: ${missed[*]}}"
+[ ${#missed[@]} -eq 0 ]

@@ -1,0 +1,117 @@
+#!/usr/bin/env python3
+import re
+import sys
+from pathlib import Path
+
+
+def fail(message):
+    sys.exit(f"derive: {message}")
+
+
+# ABSTRACT FAULTS
+# Each copy of the abstract carries one fault on one bus pin, so that the pin
+# check fails for that reason alone.
+def pin_blocks(text):
+    return {match.group(1): match for match in re.finditer(r"^  PIN (\S+)\n.*?^  END \1\n", text, re.S | re.M)}
+
+
+def first_east_pin(blocks, layer):
+    for name, match in blocks.items():
+        if re.match(r"(tok|res)_out_", name) and f"LAYER {layer} ;" in match.group(0):
+            return name
+    fail(f"no east bus pin on {layer}")
+
+
+def shift_rects(block, dx, dy):
+    def moved(match):
+        x1, y1, x2, y2 = (float(value) for value in match.group(1).split())
+        return f"RECT  {x1 + dx:.3f} {y1 + dy:.3f} {x2 + dx:.3f} {y2 + dy:.3f} ;"
+    return re.sub(r"RECT\s+([-\d.]+\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+)\s*;", moved, block)
+
+
+def replace_block(text, blocks, name, new_block):
+    match = blocks[name]
+    return text[:match.start()] + new_block + text[match.end():]
+
+
+def abstract(source, folder):
+    text = Path(source).read_text()
+    blocks = pin_blocks(text)
+    folder = Path(folder)
+    folder.mkdir(parents=True, exist_ok=True)
+
+    moved = first_east_pin(blocks, "M4")
+    (folder / "moved_pin.lef").write_text(replace_block(text, blocks, moved, shift_rects(blocks[moved].group(0), 0.0, 0.216)))
+    print(f"moved_pin.lef: {moved} raised by 0.216 um")
+
+    inside = first_east_pin(blocks, "M6")
+    (folder / "off_edge.lef").write_text(replace_block(text, blocks, inside, shift_rects(blocks[inside].group(0), -0.5, 0.0)))
+    print(f"off_edge.lef: {inside} moved 0.5 um in from the east edge")
+
+    crossed = [name for name in blocks if re.match(r"(tok|res)_out_", name) and name not in (moved, inside)][0]
+    block = blocks[crossed].group(0)
+    layer = re.search(r"LAYER (M4|M6) ;", block).group(1)
+    other = "M6" if layer == "M4" else "M4"
+    (folder / "wrong_layer.lef").write_text(replace_block(text, blocks, crossed, block.replace(f"LAYER {layer} ;", f"LAYER {other} ;")))
+    print(f"wrong_layer.lef: {crossed} on {other} instead of {layer}")
+
+    (folder / "missing_partner.lef").write_text(replace_block(text, blocks, "res_out_valid", ""))
+    print("missing_partner.lef: res_out_valid removed")
+
+    size = re.search(r"^  SIZE ([\d.]+) BY ([\d.]+) ;", text, re.M)
+    if size is None:
+        fail(f"no SIZE in {source}")
+    wider = f"  SIZE {float(size.group(1)) + 0.054:.3f} BY {size.group(2)} ;"
+    (folder / "wide_die.lef").write_text(text[:size.start()] + wider + text[size.end():])
+    print(f"wide_die.lef: SIZE {size.group(1)} widened by 0.054 um")
+
+
+# TEST TOP WITH A BUFFER
+# One net between the second and third instances gets a buffer in its path.
+def array_top(source, target):
+    text = Path(source).read_text()
+    connection = ".tok_in_valid(tok_1_2_valid)"
+    if text.count(connection) != 1:
+        fail(f"{connection} found {text.count(connection)} times in {source}")
+    text = text.replace(connection, ".tok_in_valid(tok_1_2_valid_buffered)")
+    text = text.replace("endmodule", "  wire tok_1_2_valid_buffered;\n"
+                        "  BUFx2_ASAP7_75t_R link_buffer (.A(tok_1_2_valid), .Y(tok_1_2_valid_buffered));\nendmodule")
+    Path(target).write_text(text)
+    print(f"{target}: tok_1_2_valid buffered into slice2")
+
+
+# LIBERTY REFERENCE OFF BY 10 PS
+# The layout setup figure of one token bus input is raised by 10 ps, which the
+# model must then miss.
+def liberty_table(source, target):
+    lines = Path(source).read_text().splitlines()
+    for number, line in enumerate(lines):
+        fields = line.split()
+        if len(fields) == 9 and fields[0].startswith("tok_in_") and re.fullmatch(r"-?\d+\.\d+", fields[1]):
+            fields[1] = f"{float(fields[1]) + 10.0:.2f}"
+            lines[number] = " ".join(fields)
+            Path(target).write_text("\n".join(lines) + "\n")
+            print(f"{target}: setup_rise of {fields[0]} raised by 10 ps")
+            return
+    fail(f"no token bus input with a setup figure in {source}")
+
+
+# RTL WITHOUT ONE RESET
+# The result queue count of the egress slots loses its reset, so the result
+# bus valid stays unknown after reset.
+def egress_reset(source, target):
+    text = Path(source).read_text()
+    line = "        count <= 3'd0;\n"
+    if text.count(line) != 1:
+        fail(f"the count reset is found {text.count(line)} times in {source}")
+    Path(target).parent.mkdir(parents=True, exist_ok=True)
+    Path(target).write_text(text.replace(line, ""))
+    print(f"{target}: count reset removed")
+
+
+COMMANDS = {"abstract": abstract, "array-top": array_top, "liberty-table": liberty_table, "egress-reset": egress_reset}
+
+if __name__ == "__main__":
+    if len(sys.argv) != 4 or sys.argv[1] not in COMMANDS:
+        sys.exit(f"usage: derive.py {'|'.join(COMMANDS)} SOURCE TARGET")
+    COMMANDS[sys.argv[1]](sys.argv[2], sys.argv[3])
