@@ -3,12 +3,255 @@ Integration notes
 
 Cisticola-ATTN is delivered as one hard macro, ``cisticola_attn``, with ``PIPES`` = 2.
 The chip places four instances in a row, west to east, abutted with nothing between them.
-Each instance takes the token beats of its two heads, so the four together cover heads 0 to 7 once software has given every pipe its own head number.
+The token bus enters the west instance and the result bus leaves the east instance, and each instance takes the token beats of its own two heads.
+Once software has given every pipe its own head number, the four instances cover heads 0 to 7.
+
+Every figure in these notes comes from the release build of release 1.0, its sign-off run and the view logs and own checks run on it; the release notes (Release 1.0, section Source and sign-off) give its commit.
+The routed DEF of that build has the MD5 checksum be2143bb050b49dfa78e3cec6911aca7.
+A figure that rests on the typical-only SRAM timing view is marked as an estimate.
+
+Placing the array
+-----------------
+
+The die is 194.076 x 291.114 um, and the pitch of the array equals the die width.
+The abstract's ``SIZE`` and the routed database's die area agree, which ``make check-array`` confirms before it times the array.
+Every instance is placed in orientation R0 (N), at y = 0, with instance 0 at the west end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - origin x (um)
+     - orientation
+   * - 0
+     - 0
+     - R0
+   * - 1
+     - 194.076
+     - R0
+   * - 2
+     - 388.152
+     - R0
+   * - 3
+     - 582.228
+     - R0
+
+The array is 776.304 x 291.114 um.
+A mirrored or rotated instance would put its bus pins on the wrong edge or at other heights, so no instance may be flipped.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layer
+     - count per edge
+     - span (um)
+   * - ``tok_in_*``, ``tok_out_*``
+     - west, east
+     - M4
+     - 269
+     - y 88.572 to 202.284
+   * - ``res_in_*``, ``res_out_*``
+     - west, east
+     - M6
+     - 268
+     - y 88.784 to 202.064
+   * - AXI4-Lite, ``irq``, clocks, resets, scan
+     - north
+     - M5
+     - 145
+     - x 19.836 to 173.148
+
+Token and result pins alternate up the bus column at about 0.21 um, so each bus has its own pins at about 0.42 um.
+Each bus pin is 0.24 um deep from the edge, 0.024 um tall on M4 and 0.032 um tall on M6.
+Every east pin stands level with its west partner on the same layer, so the east pins of one instance touch the west pins of the next and the buses join without any wire.
+``make check-abstract`` checks the pairs on the abstract, and ``make check-array`` checks that in the test top each east pin meets its partner's shape at the pitch and shares a net with it alone.
+
+Signals use M1 to M7 only.
+M8 and M9 over the block carry its supply, and the chip must route no signal there.
+
+Power
+-----
+
+The supply pins are the block's M9 straps, 1.6 um wide, running from y = 0.531 um to y = 290.529 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - straps
+     - west edge of strap k (um)
+   * - ``VDD``
+     - 17
+     - 9.74 + 10.8 k, k = 0 to 16
+   * - ``VSS``
+     - 18
+     - 4.34 + 10.8 k, k = 0 to 17
+
+The chip grid lands on the straps from above, through V9 from Pad-layer straps or from bumps over the array.
+The straps stop short of the north and south edges, and the pitch of the array is not a multiple of 10.8 um, so the straps of neighbouring instances do not line up and nothing joins them at the edges.
+Every strap must be fed from above.
+
+The static drop limit is 2% per rail for the whole path from the bump to the cell.
+Sign-off measured 1.30% on ``VDD`` and 1.27% on ``VSS`` inside the block, with every M9 strap held ideal over its full length.
+The chip's own drop, from the bumps to any point of any strap, must therefore stay within 0.69% on ``VDD`` and 0.72% on ``VSS``.
+Note that this share includes the drop along the straps between the chip's feed points, which the block's figure leaves out.
+Both figures take the specification's 1.5 mW per SRAM and the 150.5 mW of the sustained workload at TT.
+
+Clocks
+------
+
+``ctl_clk`` is ``clk`` divided by 2 outside the block, with rising edges aligned.
+Inside the block both trees are balanced to one insertion delay, and the port budgets count from the mean clock arrival at the block's registers.
+The mean arrivals are written beside each timing model (``.arrival``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - mean arrival ``clk`` (ps)
+     - mean arrival ``ctl_clk`` (ps)
+     - latest sink (ps)
+     - skew over all sinks (ps)
+   * - SS
+     - 247.8
+     - 255.2
+     - 295.7
+     - 42.7
+   * - TT
+     - 190.2
+     - 192.0
+     - 220.7
+     - 28.2
+   * - FF
+     - 159.5
+     - 155.9
+     - 182.6
+     - 21.6
+
+The skew at SS is 42.7 ps, within the 60 ps target, and the clock tree check passes at every corner in both modes.
+
+The array check assumed the following:
+
+- Both clocks reach the clock pins of all four instances at the same time, with the rising edges of ``clk`` and ``ctl_clk`` aligned. The top clocks are propagated and have no tree.
+- Registers outside the array are clocked at the block's mean arrival, so the port budgets hold as the block was signed off (250 ps for the buses, 785 ps for AXI4-Lite).
+- The models' delay arcs carry the 5% sign-off derate, with 21 ps of setup and 8 ps of hold uncertainty.
+- Top inputs are driven by ``BUFx4_ASAP7_75t_R``, and top outputs carry 4 fF (bus) and 10 fF (the rest).
+
+A chip that times the models must do the same in two respects.
+The models' delay arcs carry no derate, while their setup and hold arcs already hold the block's own, so the top derates the delay arcs by 5%.
+Its clocks must be propagated, because with ideal clocks OpenSTA takes each model's insertion delay off its arcs and the margins between instances read optimistic.
+
+The chip tree must therefore deliver:
+
+- ``clk`` to each instance at most 67.2 ps later and at most 248.5 ps earlier than to its west neighbour. These are the hold slack at FF and the setup slack at SS between instances, after uncertainty.
+- ``ctl_clk`` to each instance at most 51.4 ps later and at most 13.5 ps earlier than ``clk`` to the same instance. These are the worst crossing slacks in the block (table below).
+- The feeder's launching registers, the result sink's capturing registers and the AXI4-Lite fabric's registers clocked at the block's mean arrival, that is later than the block's clock pins by the mean arrival above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing, worst slack (ps)
+     - SS
+     - TT
+     - FF
+   * - ``clk`` to ``ctl_clk``, setup
+     - 159.63
+     - 323.28
+     - 407.63
+   * - ``clk`` to ``ctl_clk``, hold
+     - 101.28
+     - 68.54
+     - 51.49
+   * - ``ctl_clk`` to ``clk``, setup
+     - 63.36
+     - 259.37
+     - 367.90
+   * - ``ctl_clk`` to ``clk``, hold
+     - 53.19
+     - 31.10
+     - 13.57
+
+The timing models hold no internal crossing, so the view build reports these slacks in its log (``logs/timing_view_CORNER.log`` of the views folder).
+
+Bus pass-through
+----------------
+
+Both buses are registered three times in every instance.
+A beat presented at ``tok_in_*`` before rising edge n of ``clk`` leaves ``tok_out_*`` after edge n+2, and the result bus behaves the same (interface note, section Bus pass-through).
+Across the four instances a beat takes 12 cycles.
+There is no backpressure anywhere.
+
+The feeder must guarantee the following:
+
+- Each head's window is sent as 128 Q, 128 K and 128 V beats, each kind in index order, with Q index 0 first. Kinds may interleave, and a head's windows do not overlap.
+- Q index 0 of a head's window n+2 arrives after the last result beat of window n has left the instance that computes the head. Waiting until that beat leaves the east end of the array is enough.
+- A window takes at most 17,000 cycles per head. The sustained workload measured 16,655.
+- The result bus enters instance 0 with idle slots (``res_in_valid`` = 0), and the sink after instance 3 takes every beat with ``res_out_valid`` = 1 in the cycle it arrives.
+- Every head number from 0 to 7 is given to exactly one pipe of the array.
+
+A broken rule costs the window it hits and sets a sticky error, as the interface note (section Token stream) describes.
+
+Reset and enable
+----------------
+
+Both resets are asynchronous at the pins and pass through two flip-flops on their own clock.
+Both clocks must run while either reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - first transfer taken
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - at the third rising edge of ``clk`` at or after the release
+   * - ``ctl_rst_n``
+     - 8 ``ctl_clk`` cycles
+     - at the third rising edge of ``ctl_clk`` at or after the release
+
+The instances need not leave reset in the same cycle.
+An instance still in core reset sends idle beats east, and its neighbours then see sequence errors and lose only the windows in flight.
+
+We bring an instance up in this order:
+
+#. Start both clocks and assert both resets for at least their minimum lengths.
+#. Release both resets, in either order.
+#. Read ``STATUS`` until core ready is 1.
+#. For each pipe, write ``PIPE_HEAD`` while the pipe is disabled, then ``SCORE_SCALE``, then the 45 bias rows, and ``IRQ_ENABLE`` as needed.
+#. Set the enable bit of ``PIPE_CTRL``. The tap then waits for Q index 0 of the next window.
+
+Register load between layers
+----------------------------
+
+At a layer change software sets the hold bit of every pipe, waits until each reports idle in ``PIPE_STATUS``, loads the bias tables and score scales, and clears hold.
+Each pipe needs 405 writes for its table (45 rows of eight ``BIAS_STAGE`` writes and one ``BIAS_COMMIT``) and one write of ``SCORE_SCALE``.
+The slave takes one write at a time, in at least three ``ctl_clk`` cycles, and each commit also waits for the core's acknowledge.
+A pipe's load thus takes at least 1,215 ``ctl_clk`` cycles (2,430 ``clk`` cycles), and the fabric's own rate sets the rest.
+The feeder may send the first window of the new layer while the tables load, but no second one until the first has started.
+
+Scan
+----
+
+Each instance has 16 chains from ``scan_in[i]`` to ``scan_out[i]`` on the north edge.
+Chains 0 to 14 hold the ``clk`` flip-flops, 1,445 or 1,446 each, and chain 15 holds the 395 ``ctl_clk`` flip-flops.
+The scan flip-flop has only an inverted output, so chains 0, 2, 4, 6, 8, 10, 12 and 15 invert from input to output and the others do not.
+The chip may join the chains of the four instances as it likes.
+
+In shift mode both clocks run at 100 MHz from one source, ``scan_mode`` and ``scan_en`` are 1, and both resets are held at 1.
+The reset synchronizers are then bypassed and the clock gates are open.
+Scan ports are timed at a fifth of the period of their chain's clock in every mode, and in shift every port is.
+In functional mode ``scan_en`` and ``scan_mode`` are 0.
 
 Views
 -----
 
-Every view comes from one clean rebuild (``make signoff``) of the committed sources.
+Every view comes from ``build/cisticola_attn/6_final.odb`` of one clean rebuild (``make signoff``), and the release record lists each file with its SHA-256.
 
 .. list-table::
    :header-rows: 1
@@ -22,42 +265,83 @@ Every view comes from one clean rebuild (``make signoff``) of the committed sour
    * - netlist
      - ``cisticola_attn.v``
    * - constraints
-     - ``cisticola_attn.sdc``
+     - ``cisticola_attn_func.sdc``, ``cisticola_attn_shift.sdc``
    * - parasitics
      - ``cisticola_attn_SS.spef``, ``_TT.spef``, ``_FF.spef``
    * - timing models
      - ``cisticola_attn_SS.lib``, ``_TT.lib``, ``_FF.lib``
 
-Each timing model is written in a session with only its own corner loaded, and without the input driving cells, so the clock port's driver is not counted into every arc.
-Its port setup, hold and clock-to-output agree with full timing of the routed block within 5 ps (``make check-liberty``).
+Each timing model is written in a session with only its own corner loaded, from constraints without input driving cells, since a top adds its own driver to every arc.
+The session stops if the constraints bring in a driving cell or if a library of another corner is loaded.
+The constraints are written at SS, where the port budgets pick their reference registers.
 
-Timing the array
-----------------
+Checks and results
+------------------
 
-- The models' delay arcs carry no derate, while their setup and hold arcs include the block's own. A top that uses them applies the 5% cell derates itself.
-- Clocks at the top must be propagated. With ideal clocks OpenSTA takes each model's insertion delay off its arcs, which read 66 ps optimistic between instances at SS.
-- The bus budgets (250 ps in and out) count from the mean clock arrival at the block's registers. The mean arrivals in run 3 were 230 ps (``clk``) and 243 ps (``ctl_clk``) at SS, and 149 ps and 152 ps at FF. They are written beside each model (``.arrival``).
-- ``make check-array`` builds a top of four abutted instances from the models and times it at SS and FF. Between instances run 3 had 254 ps of setup and 193 ps of hold slack at SS, and 484 ps and 80 ps at FF.
+.. list-table::
+   :header-rows: 1
 
-Pins and power
---------------
+   * - check
+     - result on the release build
+   * - sign-off command, every check
+     - SIGNOFF PASS, 28 checks passed
+   * - bus pin pairs on the LEF abstract (``make check-abstract``)
+     - 537 pairs level and on one layer, every pin on its edge
+   * - models against full timing at SS, TT and FF (``make check-liberty``)
+     - every arc of 1,215 ports within 1.52 ps, against 5 ps
+   * - four instances, pitch and pin contact (``make check-array``)
+     - pitch equal to the abstract's width, 1,611 east pins joined directly and touching
+   * - four instances at SS, setup and hold (``make check-array``)
+     - between instances +248.56 and +165.91 ps, all paths +126.75 and +61.06 ps
+   * - four instances at FF, setup and hold (``make check-array``)
+     - between instances +487.04 and +67.28 ps, all paths +314.59 and +21.35 ps
+   * - scan flush through all 16 chains (``make scan-flush``)
+     - 0 wrong bits
+   * - own checks on their bad inputs (``make check-negatives``)
+     - 17 of 17 cases fail for their reason
 
-- The 537 bus pins of each side stand in the middle of the west and east edges, token bits on M4 and result bits on M6. Every east pin is level with its west partner, so abutted instances join without a jog.
-- AXI4-Lite, ``irq``, both clocks, both resets and scan are on the north edge on M5.
-- Supply pins are the M9 straps of the block's mesh (VDD and VSS, 1.6 um wide at a 10.8 um pitch each). The top feeds them from its bumps. The static drop budget is 2% per rail for the whole path, so the top's own drop must be added to the block's.
-- Signals use M1 to M7 only, and M8 and M9 above the block belong to the supply.
+Not checked
+~~~~~~~~~~~
 
-Clocks and resets
------------------
+- The chip's clock tree and grid. The skew bounds and the drop share above are what they must meet.
+- Flat timing of four instances from their netlists and parasitics. The array was timed from the models alone.
+- Capture with ``scan_mode`` = 1. Only the functional and shift modes are signed off.
+- The three SPEF files carry the same resistances and capacitances, because the kit's extraction rules hold one corner. They differ only in the order of the coupling capacitances.
+- The abstract carries no antenna data, so the chip router can't judge antennas on its wires to the north pins.
+- With no driving cell, ``scan_in[1]`` misses hold at FF by 4.24 ps at 0 ps input delay, at the first flip-flop of chain 1. The array check, with a ``BUFx4_ASAP7_75t_R`` driver, found +21.35 ps over all paths at FF, so the chip must drive the scan inputs no faster than that buffer at zero delay. Without a driver the worst AXI4-Lite input (``s_axi_awaddr[9]``) holds by 1.2 ps at FF.
+- The time of a table load was not measured.
 
-- ``ctl_clk`` is ``clk`` divided by 2 outside the block, with rising edges aligned. Both trees are balanced to the same insertion delay.
-- Both resets are asynchronous at the pins and must last at least 16 ``clk`` cycles (``rst_n``) and 8 ``ctl_clk`` cycles (``ctl_rst_n``), with both clocks running.
-- An instance held in core reset sends idle beats east. Its downstream neighbours then see sequence errors and lose the windows in flight, and nothing else.
+Estimates
+~~~~~~~~~
 
-Feeding the array
------------------
+Both SRAM macros have one typical timing view, which sign-off derates by 10% at every corner.
+Every path into or out of a macro therefore has an estimated slack.
+The worst of them, from the view logs:
 
-- The feeder sends each head's windows as 128 Q, 128 K and 128 V beats, each kind in index order, Q index 0 first. Kinds may interleave.
-- A head's window n+2 must not start before its last result beat of window n has left the east edge, or the tap reports a token overrun and drops the window.
-- A window takes at most 17,000 cycles per head (16,655 measured in the sustained workload).
-- At a layer change, software sets the hold bit of every pipe, waits until each reports idle, loads the bias tables and scales, and clears hold. A table is 45 rows of 8 staging writes and one commit, about 3,300 core cycles a pipe at four ``ctl_clk`` cycles a write. The feeder may send the first window of the new layer while the tables load, but no second one until the first has started.
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM paths, worst slack (ps)
+     - SS
+     - TT
+     - FF
+   * - into a macro, setup
+     - 235.55
+     - 377.95
+     - 452.03
+   * - into a macro, hold
+     - 65.49
+     - 28.20
+     - 6.69
+   * - out of a macro, setup
+     - 153.83
+     - 237.12
+     - 282.58
+   * - out of a macro, hold
+     - 129.58
+     - 153.15
+     - 162.07
+
+The block's worst setup path at SS does not pass through a macro.
+Its worst hold path at FF ends at an SRAM data input (+6.69 ps), and its worst setup path at FF starts at a macro output (+282.58 ps), so both of these slacks are estimates.
+None of the interface figures above rests on the SRAM view.

@@ -166,7 +166,9 @@ The four-phase handshakes for error clears and bias commits exist so that neithe
 The core's acknowledge flip-flop is reset one ``clk`` cycle after the rest of the core, so that an acknowledge is always seen by a ``ctl_clk`` edge before the core reset clears it.
 
 Both trees are built to the same insertion delay, at most 380 ps, with at most 60 ps of skew over every sink, SRAM clock pins included.
-The SRAM clock pins are taken off the net before the tree is built and hung on the register tree afterwards, because the tree builder otherwise puts them on a separate macro tree that is clocked far earlier than the flip-flops.
+The SRAM clock pins stay on the clock net while the tree is built, so the tree builder puts them on leaves that it sizes and balances them with the flip-flops.
+The builder gets a skew bound of 35 ps, because without one it spends skew on data paths, and every picosecond of it at FF costs hold cells.
+The routed block has 42.7 ps of skew over all sinks at SS, with the SRAM clock pins on leaves of their own near the macros.
 
 Each reset passes through two flip-flops on its own clock for assertion and release, and the flip-flops after them reset synchronously, since ASAP7's scan flip-flops have no asynchronous reset.
 In ``shift`` both clock ports run at 100 MHz, ``scan_en`` and ``scan_mode`` are 1, the reset synchronizers are bypassed and the clock gates are open.
@@ -174,6 +176,8 @@ In ``func`` both scan inputs are 0 by case analysis.
 
 Scan uses 16 chains, each in one clock domain: 15 on ``clk`` with lengths within 10% of each other, and one shorter chain on ``ctl_clk``.
 Flip-flops are swapped to scan flip-flops after the floorplan, and chains are stitched by placement after the first global placement.
+Once the tree is built, each chain is put in order of falling clock arrival, leaf by leaf, keeping its members.
+A shift path then never runs from an earlier to a later leaf, so it meets hold at FF without delay cells, for about 27 mm (2.6%) more wire.
 No chain ends on a synchronizer's first stage.
 
 Size
@@ -218,6 +222,7 @@ Timing budgets
 
 - The port budgets count from the mean clock arrival at the registers, so the block's insertion delay cancels against the neighbour's. A bus input has 714 - 250 - 21 = 443 ps less the derate from its pin to the west register, and a bus output the same from the east register.
 - The minimum port delay is 0 ps, so every west input needs hold cells, and every SRAM input needs them at FF.
+- Hold cells are budgeted at 3,000. The routed block has 2,498, mostly at the SRAM inputs and the west inputs. The first estimate of about 5,400 (4,400 at the SRAM inputs, 1,000 at the west inputs) assumed the SRAMs clocked with their launching flip-flops. The layouts before the tree and repair changes spent 15,000 to 16,600, because the repair padded ends that already met the margin and the scan chains ran between leaves far apart in arrival.
 - Both trees are built to one insertion delay, at most 380 ps. The ``ctl_clk`` tree is far smaller than the ``clk`` tree, so buffers ahead of its root bring its mean arrival to that of ``clk``.
 - The 5% derate on a 300 ps tree costs about 30 ps of every path, so the RTL stages are built for about 450 to 500 ps of logic.
 
@@ -254,7 +259,23 @@ It drives the buses and the AXI4-Lite slave, compares every result beat with the
    * - ``test=workload``
      - both pipes and six other heads, window n+2 sent when window n's last beat leaves; prints ``FIGURE window_cycles``
 
+Three mutants of the sign-off mutant check survive every run.
+None of them can change an output in any cycle while ``scan_mode`` is 0, so no run is written for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no output changes
+   * - ``normalize`` stuck at 1 in pipe 1 (``rtl/normalizer.sv``)
+     - ``alignment``, ``lane_zero`` and ``lane_top`` are computed from ``magnitude`` alone, which changes only at step 1. The align step and the result beat that read them are reached from step 1 only through step 2, where both versions load them, and ``magnitude`` does not change in between.
+   * - ``step == 4'd0`` stuck at 1 in ``select`` of pipe 1 (``rtl/normalizer.sv``)
+     - The extra loads of ``lane`` and ``divisor_top`` take the same round's lane and the same sum, because ``round_select`` changes only at the end of a round and the hold registers only with ``hold_valid``. A difference would need a new sum in the 14 cycles of round 0. Pulses of ``hold_valid`` come once per query, at least 128 cycles apart, and a core reset also stops the normalizer.
+   * - ``read_next`` stuck at 1 for the high Q macro of pipe 0 (``rtl/attn_pipe.sv``)
+     - The extra reads address ``{run_buffer, query}``, the row of the query in progress. The score unit takes the Q word only with the first key of a query. From that key's read to its capture the address stays the same and the buffer being read is never written, so the captured word is the same.
+
 Our own scripts cover what the sign-off command does not measure: the four-state check after reset (``make xcheck``), the scan flush through all 16 chains (``make scan-flush``), insertion delay, skew and clock slew per mode and corner (``make check-clock-tree``), the SLVT share (``make check-vt``), pin sides, layers and level partners on the DEF and the LEF abstract (``make check-pins``, ``make check-abstract``), the floorplan and scan targets (``make check-floorplan``), the Liberty models against full timing (``make check-liberty``) and the four-instance array (``make check-array``).
+``make check-negatives`` runs each of these on its bad inputs in ``tests/cases/checks`` and fails unless every one fails for its reason.
 
 RTL freeze
 ----------

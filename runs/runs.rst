@@ -58,3 +58,13 @@ Area is standard-cell area over the core, macros included in the utilization.
      - 0
      - 38,707, 69%
      - :doc:`04_signoff_pass`
+   * - 5
+     - RTL 2d9528f, flow 17728f8 (tree with the SRAMs and a skew bound, scan order by arrival, hold repair of missing ends only, port buffers kept, routed ECO)
+     - GDS
+     - +8.7 (sign-off +16.6)
+     - 0
+     - +6.7 (sign-off +5.2)
+     - 0
+     - 0
+     - 37,876, 68%
+     - :doc:`05_tree_and_hold`
