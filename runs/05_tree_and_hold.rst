@@ -66,6 +66,7 @@ Results
 
 Run 4 is the build of 29bce17, run 5 build C, the final build of this work.
 Builds A, B and C were made from working copies whose commits are not in the history; the flow of build C landed in 17728f8, with the layout tool's own options in its hook (19be367).
+A rebuild from the committed flow of 6429549 gave the routed DEF of build C again, byte for byte (``6_final.def``, MD5 be2143bb050b49dfa78e3cec6911aca7), with the same 2,498 hold cells of 183.9 um2.
 Flow figures are the final stage's report at SS (setup) and FF (hold) after extraction.
 Power is OpenSTA's default activity at TT, only to compare the two builds, and the sign-off figures are in the release record.
 

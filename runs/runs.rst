@@ -68,3 +68,13 @@ Area is standard-cell area over the core, macros included in the utilization.
      - 0
      - 37,876, 68%
      - :doc:`05_tree_and_hold`
+   * - 6
+     - RTL 2d9528f, flow bc4cd4b, clean rebuild (``make release``)
+     - GDS, SIGNOFF PASS, own checks pass
+     - +8.7 (sign-off +16.6)
+     - 0
+     - +6.7 (sign-off +5.2)
+     - 0
+     - 0
+     - 37,876, 68%
+     - :doc:`06_release`
