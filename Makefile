@@ -227,6 +227,20 @@ cases:
 model-test:
 	python3 -m unittest discover -s model -p 'test_*.py'
 
+# MUTANT PROOFS
+# Sequential proofs that the mutants which survive the sign-off check change no
+# output in functional mode.
+FORMAL_PROOFS = read_schedule normalizer
+
+.PHONY: formal
+formal:
+	@failed=""; \
+	for proof in $(FORMAL_PROOFS); do \
+	  FORMAL_WORK=$(abspath $(BUILD))/formal/$$proof tb/formal/$$proof/run.sh || failed="$$failed $$proof"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "formal: FAIL:$$failed"; exit 1; fi; \
+	echo "formal: PASS"
+
 # SIGN-OFF
 # A clean rebuild of the block to GDS and views, the sign-off command, then the
 # project's own checks of what the command does not measure. The command's
@@ -238,7 +252,7 @@ signoff:
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --record || status=1; \
 	$(MAKE) --no-print-directory -k model-test xcheck check-floorplan checks check-abstract check-liberty check-array \
-	  check-negatives || status=1; \
+	  check-negatives formal || status=1; \
 	exit $$status
 
 # RELEASE
