@@ -260,19 +260,26 @@ It drives the buses and the AXI4-Lite slave, compares every result beat with the
      - both pipes and six other heads, window n+2 sent when window n's last beat leaves; prints ``FIGURE window_cycles``
 
 Three mutants of the sign-off mutant check survive every run.
-None of them can change an output in any cycle while ``scan_mode`` is 0, so no run is written for them.
+None of them can change an output in any cycle while ``scan_mode`` is 0, so no run is written for them, and ``make formal`` proves each of them equivalent in functional mode (``tb/formal``).
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - why no output changes
+     - proof
    * - ``normalize`` stuck at 1 in pipe 1 (``rtl/normalizer.sv``)
      - ``alignment``, ``lane_zero`` and ``lane_top`` are computed from ``magnitude`` alone, which changes only at step 1. The align step and the result beat that read them are reached from step 1 only through step 2, where both versions load them, and ``magnitude`` does not change in between.
+     - miter of the normalizer and its mutant, free inputs, k-induction
    * - ``step == 4'd0`` stuck at 1 in ``select`` of pipe 1 (``rtl/normalizer.sv``)
      - The extra loads of ``lane`` and ``divisor_top`` take the same round's lane and the same sum, because ``round_select`` changes only at the end of a round and the hold registers only with ``hold_valid``. A difference would need a new sum in the 14 cycles of round 0. Pulses of ``hold_valid`` come once per query, at least 128 cycles apart, and a core reset also stops the normalizer.
+     - miter under the hold rule (hold registers change only with ``hold_valid``, pulses at least 128 cycles apart), which is proved on ``pv_accum`` under a key-spacing rule, which in turn is proved on the head pipe
    * - ``read_next`` stuck at 1 for the high Q macro of pipe 0 (``rtl/attn_pipe.sv``)
      - The extra reads address ``{run_buffer, query}``, the row of the query in progress. The score unit takes the Q word only with the first key of a query. From that key's read to its capture the address stays the same and the buffer being read is never written, so the captured word is the same.
+     - one head pipe with free SRAM data beside a model of the mutant's reads: at every Q capture both last reads are of the same row, with no write to it between them
+
+The proofs cover functional mode and the cycles after the first reset, and the normalizer proofs take its clock gates as enables.
+Each has controls that must fail (a mutant that does change an output, or a rule taken away), and the chain of three rules for the ``select`` mutant is joined by hand.
 
 Our own scripts cover what the sign-off command does not measure: the four-state check after reset (``make xcheck``), the scan flush through all 16 chains (``make scan-flush``), insertion delay, skew and clock slew per mode and corner (``make check-clock-tree``), the SLVT share (``make check-vt``), pin sides, layers and level partners on the DEF and the LEF abstract (``make check-pins``, ``make check-abstract``), the floorplan and scan targets (``make check-floorplan``), the Liberty models against full timing (``make check-liberty``) and the four-instance array (``make check-array``).
 ``make check-negatives`` runs each of these on its bad inputs in ``tests/cases/checks`` and fails unless every one fails for its reason.

@@ -50,4 +50,4 @@ Known limits
 - The port budgets assume that the chip clocks the registers around the array at the block's mean clock arrival (integration notes, section Clocks).
 - The LEF abstract carries no antenna data, and the kit has no antenna rules.
 - The GDS holds the date on which it was written, so its checksum differs between rebuilds of one layout. A second build of the same layout matched the ten other views byte for byte, and its GDS differed only in the date stamps of the library header and its 190 structures.
-- Three mutants of the sign-off check survive. We argue that none of them changes an output in functional mode (plan, section Verification).
+- Three mutants of the sign-off check survive. The proofs of ``make formal``, added after the release commit, show that none of them changes an output in functional mode (plan, section Verification).

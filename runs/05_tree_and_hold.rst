@@ -135,8 +135,62 @@ We found no input sequence that makes any of them change an output in any cycle 
 
 - Each mutant applied to a copy of the RTL: all twelve runs end in ``BENCH PASS``, as in the check.
 - Each mutant beside the unmodified design in one simulation over all twelve runs, every output compared twice a cycle: no output differed, while the mutated registers did differ inside (3,971 to 11,398 cycles per run for ``normalize``, 162 to 24,045 for ``read_next[1]``). As a control, ``normalize`` stuck at 0 gave 3,072 differing output samples.
-- A k-induction proof of the normalizer alone (SymbiYosys, depth 24, on both the yices and the z3 engines), with shadow registers that load as the mutant does: ``normalize`` stuck at 1 passed with free inputs; ``step == 4'd0`` passed under the assumption that the hold registers change only with ``hold_valid`` and that no pulse arrives during a divide, which the pipe's 128-cycle spacing of queries gives. Without that assumption the proof failed as expected.
-- The side-by-side bench and the proof harness read signals inside the design and were not committed.
+- A first k-induction proof of the normalizer alone passed for both normalizer mutants, ``step == 4'd0`` only under an assumed spacing of ``hold_valid``. Its harness and the side-by-side bench read signals inside the design and were not committed.
 
-Not covered: no proof covers ``read_next[1]`` or the top level, and the 128-cycle spacing of ``hold_valid`` is argued from the sequencer, not proved.
-With ``scan_mode`` at 1 the clock gates open and these arguments do not hold; the check sets aside mutants that show only there.
+``make formal`` now holds committed proofs of all three (``tb/formal``), and the assumption is gone.
+Its run on bc4cd4b's RTL, at one thread a task:
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - content
+     - expected
+     - result
+     - time (s)
+   * - ``read_schedule`` proof
+     - one head pipe with free SRAM data and a model of the ``read_next[1]`` reads: same row and no write between the two last reads at every Q capture
+     - PASS
+     - PASS
+     - 2
+   * - ``read_schedule`` reach
+     - claims that no Q word is ever taken after a read
+     - FAIL
+     - FAIL
+     - 15
+   * - ``read_schedule`` control
+     - the same stuck read on the high K macro, which is seen
+     - FAIL
+     - FAIL
+     - 16
+   * - ``normalize_one``
+     - miter, ``normalize`` stuck at 1, free inputs
+     - PASS
+     - PASS
+     - 21
+   * - ``select_active_rule``
+     - miter, ``select`` mutant under the hold rule
+     - PASS
+     - PASS
+     - 14
+   * - ``accum_rule``
+     - hold rule at the ``pv_accum`` outputs under the key-spacing rule
+     - PASS
+     - PASS
+     - 2
+   * - ``pipe_spacing``
+     - key-spacing rule at the accumulator inputs of the head pipe, token tap free
+     - PASS
+     - PASS
+     - 567
+   * - six controls
+     - ``normalize`` stuck at 0 with and without the rule, the ``select`` mutant free and without the spacing part, ``pv_accum`` free, the key counter cut
+     - FAIL
+     - FAIL
+     - 2 to 58
+
+The ``select`` mutant needs the spacing part of the hold rule, not only that the hold registers change with ``hold_valid``: a pulse in step 13 of round 0 reloads ``divisor_top`` one cycle before the round 0 beat is packed, and ``res_data`` then differs while ``res_valid`` is low.
+The K macro control failed at step 389, where a V write holds the pipe for one cycle and the mutant reads the next key's row early.
+
+Not covered: scan mode, where the clock gates open and these proofs do not hold (the check sets aside mutants that show only there), and the cycles before the first core reset.
+The three rules of the ``select`` proof are joined by hand, and the ``read_next[1]`` proof rests on the SRAM model's rule that a write leaves the read port as it was.
