@@ -67,3 +67,7 @@ max = 17000
 [[goal]]
 figure = "die_area_um2"           # outline at RTL freeze: 194.076 x 291.114 um at 63% starting utilization
 max = 56500
+
+[[goal]]
+figure = "power_mw"               # workload power at TT: release 1.0 drew 150.5 mW; power recovery takes at least 10% off
+max = 135
