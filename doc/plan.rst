@@ -149,7 +149,8 @@ Memories
 
 The macros sit behind the wrappers ``sram_256x128`` and ``sram_64x256``.
 Their shipped simulation models are replaced by our own (the 64x256 has only a stub, and the 256x128 model ORs writes).
-A read returns the word after the clock edge, and the output holds through a write and while the macro is idle, which the hold scheme relies on.
+A read returns the word after the clock edge, and the output holds through a write, through an edge with the chip enable low and while the macro's clock is gated.
+The hold scheme and the bias row reuse rely on that.
 The Liberty of both macros is one typical view, so the 10% derate of typical-only views applies, and timing figures that rest on it are estimates.
 
 Every SRAM input (address, data, write enable, chip enable) is launched from a flip-flop placed beside its macro, with no logic in between.
@@ -158,7 +159,7 @@ That gives the 50 ps hold of the macros a clean path to repair at FF, and keeps 
 Clocks, resets and modes
 ------------------------
 
-``clk`` drives the pipes, the bus spine and every SRAM.
+``clk`` drives the pipes, the bus spine and every SRAM, each SRAM through a clock gate of its own.
 ``ctl_clk`` drives the register slave.
 The two come from one source with aligned rising edges, so every crossing between them is a synchronous single-cycle path timed at the 714 ps edge pair.
 Configuration flip-flops on ``ctl_clk`` feed the core directly, and the core's sticky errors, status and acknowledges feed the slave directly.
@@ -166,7 +167,8 @@ The four-phase handshakes for error clears and bias commits exist so that neithe
 The core's acknowledge flip-flop is reset one ``clk`` cycle after the rest of the core, so that an acknowledge is always seen by a ``ctl_clk`` edge before the core reset clears it.
 
 Both trees are built to the same insertion delay, at most 380 ps, with at most 60 ps of skew over every sink, SRAM clock pins included.
-The SRAM clock pins stay on the clock net while the tree is built, so the tree builder puts them on leaves that it sizes and balances them with the flip-flops.
+Each SRAM clock pin hangs on its clock gate, which is placed beside the macro's clock pin, and the gates are sinks of the tree like every other clock gate.
+The tree builder balances the gated leaves with the flip-flops, so the skew over every sink still counts the SRAM clock pins.
 The builder gets a skew bound of 35 ps, because without one it spends skew on data paths, and every picosecond of it at FF costs hold cells.
 The routed block has 42.7 ps of skew over all sinks at SS, with the SRAM clock pins on leaves of their own near the macros.
 
@@ -179,6 +181,82 @@ Flip-flops are swapped to scan flip-flops after the floorplan, and chains are st
 Once the tree is built, each chain is put in order of falling clock arrival, leaf by leaf, keeping its members.
 A shift path then never runs from an earlier to a later leaf, so it meets hold at FF without delay cells, for about 27 mm (2.6%) more wire.
 No chain ends on a synchronizer's first stage.
+
+Clock gating and power
+----------------------
+
+The workload power of release 1.0 was 150.5 mW at TT, and release 1.1 must draw at most 135 mW with every other target held.
+The sign-off power check of release 1.0 split it as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - mW
+   * - SRAM macros, from their power view
+     - 56.6
+   * - SRAM macros, 1.5 mW each on top (static IR drop rule)
+     - 21.0
+   * - flip-flops (22,078)
+     - 34.0
+   * - clock tree buffers
+     - 12.3
+   * - clock gates (96)
+     - 0.2
+   * - other logic, hold and repair buffers
+     - 26.4
+
+The macros' power view charges 1.345 pJ on every clock edge whatever the chip enable, 3.77 mW a macro at 1.40 GHz.
+In the workload a Q macro is read once per query and written once per Q beat of its head, on about 1.5% of cycles, and a bias macro reads the same row for the eight keys of a key row.
+A flip-flop that is clocked while it holds draws about 1.8 uW at TT, mostly in its clock pin, against about 0.15 uW behind a closed gate.
+
+Release 1.1 removes clock edges that serve no access:
+
+- SRAM clocks. Each macro's clock passes a ``clock_gate`` whose enable is the macro's registered chip enable (``launch_ce`` in the pipe, ``enable`` in the bias gather). The macro then sees a rising edge only where it is read or written, and its output holds in between as it did through an edge with the chip enable low.
+- Bias row reuse. The bias macro is read only when the row differs from the row that its output holds. A flag marks the held row valid after a read, and a table write or a core reset clears it, so the first read after either is always made. Table writes come only while the pipe is idle. The row register beside the logic loads only when a new row has come out of the macro, and the entry select still moves with every key.
+- Bus registers. The beat fields of the token and result registers load only with a valid beat: the west registers with ``tok_in_valid`` and ``res_in_valid``, the middle ones with the west valid (or a slot fill), and the east ones with the middle valid. The valid flags run every cycle. An idle beat then carries the fields of the last valid beat at that register, which is allowed because idle fields carry no meaning.
+- Normalizer. The registers that load at one step of a round (the lane, its magnitude and sign, its alignment, zero flag and top bit, the divisor and its top bit) get one gate per step in place of their load multiplexers, shared by the four engines. They load once in 14 cycles. The divide registers get a gate that is open from the align step to the last step of each round.
+
+Every new gate is a ``clock_gate`` with ``scan_mode`` on its test enable, so it is open in ``shift`` and the chains see every edge.
+Each enable is launched from a flip-flop, except the west bus gates, whose enables are the valid inputs.
+A gate sits about one leaf ahead of its registers in the tree, so these two enables have the bus input budget of 443 ps less about 60 ps of earlier clock, which leaves over 300 ps for the port wire.
+Results stay bit-exact and the window takes the same 16,655 cycles, since no gate moves a load or a read to another cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - expected saving at TT (mW)
+     - rests on
+   * - Q macro clocks, 4 macros at 98.5% gated
+     - 14.9
+     - macro power view
+   * - bias macro clocks, 2 macros at 87.5% gated
+     - 6.6
+     - macro power view
+   * - K and V macro clocks (idle cycles between windows)
+     - 0.1
+     - macro power view
+   * - bus beat registers, 1,605 flip-flops at 80 to 90% gated
+     - 2.9
+     - cell views
+   * - normalizer step and divide registers
+     - 1.2
+     - cell views
+   * - bias row registers, 480 flip-flops at 87.5% gated
+     - 0.6
+     - cell views
+   * - total
+     - 26.3, of which 21.6 on the macro view
+     -
+
+That gives about 124 mW, 11 mW under the goal.
+The macro saving is an estimate twice over: the view is typical only, and whether a real macro draws its clock power with the chip enable low is what the view assumes and not what it measures.
+The cell savings alone would take the block to about 146 mW, so the goal is met only with the macro saving counted.
+The 21.0 mW added at 1.5 mW an SRAM is fixed and does not change.
+
+The project's own power report (``make power-report``) takes the routed or placed database, simulates the workload on its netlist, and gives the power by unit and by class.
+Each change above is judged with it at placement before the layout is routed.
 
 Size
 ----
