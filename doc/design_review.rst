@@ -98,3 +98,48 @@ Second round
      - Reset asserted asynchronously reaches synchronously reset flip-flops inside their setup window, so part of a result beat can clear while the rest is forwarded, and a running neighbour takes a corrupted beat.
      - Assertion and release both pass through the synchronizer's two flip-flops, so every functional flip-flop sees the reset change after a clock edge on a timed path. The minimum reset lengths include these cycles.
      - ``test=resets`` (core reset mid-traffic, beats at the east edge whole or idle); sign-off timing of the reset paths
+
+Power recovery
+--------------
+
+The clock gating and power change of release 1.1 was reviewed in the same way, from the requirements and the plan's sections on memories, clocks and clock gating.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - high
+     - The plan made each SRAM gate a balanced sink of the tree. The macro clock pin then arrives one gate delay after the flip-flops, and more than 17.3 ps of that at SS breaks the 60 ps skew limit on top of release 1.0's 42.7 ps. Balancing the pins with their launching flip-flops instead costs hold cells at about 4,200 SRAM inputs.
+     - The SRAM clock pin behind its gate is the balanced sink, not the gate's clock pin, and the tree, hold cells and read paths are judged again on the new layout. The first routed layout had 33.4 ps of skew at SS over all sinks, the SRAM clock pins among the earliest, and 2,299 hold cells.
+     - ``make check-clock-tree`` at SS, TT and FF in both modes; hold cell count and sign-off ``slack`` in the release run
+   * - P2
+     - medium
+     - Stuck-open gate enables and a bias row compare stuck at "differs" change no output in any cycle, so the testbench cannot see them, as with the three surviving mutants of release 1.0.
+     - Assertions bound into the testbench tie each gate's enable to the access it serves at every edge of every run, including that the bias macro is never read at the row that its output holds and that the row register loads only after a new read. A mutant runner sets each enable to 1 and requires an assertion to fail.
+     - ``make gate-checks`` and ``make gate-mutants``; sign-off ``mutants``
+   * - P3
+     - low
+     - The bus saving of 2.9 mW took every beat register as gated on every cycle with no residual power. With 3,072 token beats and at most 2,048 result beats in 16,655 cycles it is about 2.2 mW. The bias row saving was 0.6 for 0.7 mW, and the K and V saving 0.1 for 0.03 mW.
+     - The table was corrected to 25.6 mW in all, of which 21.5 mW on the macro view, and cites the per-flip-flop figures.
+     - the plan's saving table; the power report by class in the release record
+   * - P4
+     - low
+     - Only the macro saving was marked as an estimate, but 56.6 mW of the 150.5 mW baseline, and so every total derived from it, rests on the typical-only macro view.
+     - Every power figure of the plan and the release record is marked as an estimate.
+     - the plan's power section and the release record
+   * - P5
+     - medium
+     - After a core reset with no valid beat for 100 cycles, the gated bus fields never load, so the head, kind and index at the east edge stay unknown in the four-state run, where release 1.0 had them known three cycles after reset.
+     - The bus gates are also open while the core reset is asserted, so every field loads during reset as before. The interface note says that an idle beat carries the fields of the last beat that the register took.
+     - ``make xcheck``
+   * - P6
+     - low
+     - The plan did not say whether the change is an ECO of the frozen RTL or a new freeze, and a new synthesis sizes a new outline from its area.
+     - The change is a new RTL freeze that keeps the first freeze's outline of 194.076 x 291.114 um. The floorplan takes the outline as frozen and only reports the utilization.
+     - ``make check-floorplan``; sign-off ``goals`` (die area)

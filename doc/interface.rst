@@ -169,7 +169,8 @@ Both buses are registered three times in every instance: at the west inputs, in 
 A beat presented at ``tok_in_*`` before rising edge n of ``clk`` appears at ``tok_out_*`` after edge n+2, unchanged.
 A result beat is passed on in the same way.
 A result beat that is idle (``res_in_valid`` = 0) when it reaches the middle register can be replaced by a beat of this instance, which then leaves at ``res_out_*`` after edge n+2.
-The other fields of an idle beat carry no meaning. The bus registers load their fields only with a valid beat, so an idle beat leaves with the fields of the last valid beat that passed the same register.
+The other fields of an idle beat carry no meaning.
+The bus registers load their fields only with a valid beat and during reset, so an idle beat leaves with the fields of the last beat that the same register took.
 
 There is no backpressure.
 While ``rst_n`` is asserted the bus registers hold idle beats, so both buses carry ``valid`` = 0 out of the east edge, and beats arriving at the west edge are lost.

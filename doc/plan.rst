@@ -208,19 +208,25 @@ The sign-off power check of release 1.0 split it as follows.
 
 The macros' power view charges 1.345 pJ on every clock edge whatever the chip enable, 3.77 mW a macro at 1.40 GHz.
 In the workload a Q macro is read once per query and written once per Q beat of its head, on about 1.5% of cycles, and a bias macro reads the same row for the eight keys of a key row.
-A flip-flop that is clocked while it holds draws about 1.8 uW at TT, mostly in its clock pin, against about 0.15 uW behind a closed gate.
+In the same table a flip-flop that is clocked while it holds draws 1.76 uW (the ``advance`` registers), and one behind a closed gate 0.14 uW (the hold registers of the P·V accumulator).
 
 Release 1.1 removes clock edges that serve no access:
 
 - SRAM clocks. Each macro's clock passes a ``clock_gate`` whose enable is the macro's registered chip enable (``launch_ce`` in the pipe, ``enable`` in the bias gather). The macro then sees a rising edge only where it is read or written, and its output holds in between as it did through an edge with the chip enable low.
-- Bias row reuse. The bias macro is read only when the row differs from the row that its output holds. A flag marks the held row valid after a read, and a table write or a core reset clears it, so the first read after either is always made. Table writes come only while the pipe is idle. The row register beside the logic loads only when a new row has come out of the macro, and the entry select still moves with every key.
-- Bus registers. The beat fields of the token and result registers load only with a valid beat: the west registers with ``tok_in_valid`` and ``res_in_valid``, the middle ones with the west valid (or a slot fill), and the east ones with the middle valid. The valid flags run every cycle. An idle beat then carries the fields of the last valid beat at that register, which is allowed because idle fields carry no meaning.
+- Bias row reuse. The bias macro is read only when the row differs from the row that its output holds. A flag marks the held row valid after a read, and a table write or a core reset clears it, so the first read after either is always made. Table writes come only while the pipe is idle. The row register beside the logic loads only when a new row has come out of the macro since its last load, and the entry select still moves with every key. The address, chip enable, flag and load registers all hold with the rest of the read pipeline, so a hold repeats neither a read nor a load.
+- Bus registers. The beat fields of the token and result registers load only with a valid beat: the west registers with ``tok_in_valid`` and ``res_in_valid``, the middle ones with the west valid (or a slot fill), and the east ones with the middle valid. They also load while the core reset is asserted, so every field is known after reset as before. The valid flags run every cycle. An idle beat leaves with the fields of the last beat that the register took, and the interface note says so.
 - Normalizer. The registers that load at one step of a round (the lane, its magnitude and sign, its alignment, zero flag and top bit, the divisor and its top bit) get one gate per step in place of their load multiplexers, shared by the four engines. They load once in 14 cycles. The divide registers get a gate that is open from the align step to the last step of each round.
 
 Every new gate is a ``clock_gate`` with ``scan_mode`` on its test enable, so it is open in ``shift`` and the chains see every edge.
 Each enable is launched from a flip-flop, except the west bus gates, whose enables are the valid inputs.
 A gate sits about one leaf ahead of its registers in the tree, so these two enables have the bus input budget of 443 ps less about 60 ps of earlier clock, which leaves over 300 ps for the port wire.
-Results stay bit-exact and the window takes the same 16,655 cycles, since no gate moves a load or a read to another cycle.
+Results stay bit-exact and the window takes the same 16,655 cycles (16,384 scores, 256 writes and 15 cycles of change-over), since no gate moves a load or a read to another cycle.
+
+The new gates add 28 to the 96 of release 1.0.
+An SRAM gate is placed beside its macro's clock pin, and the tree balances the SRAM clock pin behind it, not the gate's own clock pin, with the flip-flops.
+Skew over all sinks, SRAM clock pins included, stays within 60 ps, and the tree, the hold cells at the SRAM inputs and the SRAM read paths are judged again on the new layout.
+
+Saving by change, from the release 1.0 figures above (gated share from the workload's access counts):
 
 .. list-table::
    :header-rows: 1
@@ -234,29 +240,33 @@ Results stay bit-exact and the window takes the same 16,655 cycles, since no gat
    * - bias macro clocks, 2 macros at 87.5% gated
      - 6.6
      - macro power view
-   * - K and V macro clocks (idle cycles between windows)
-     - 0.1
+   * - K and V macro clocks, 8 macros, 15 idle cycles a window
+     - 0.03
      - macro power view
-   * - bus beat registers, 1,605 flip-flops at 80 to 90% gated
-     - 2.9
+   * - bus beat registers, 1,605 flip-flops at 1.62 uW, token 81.6% and result 87.7% gated
+     - 2.2
      - cell views
-   * - normalizer step and divide registers
+   * - normalizer step and divide registers, about 1,000 flip-flops
      - 1.2
      - cell views
    * - bias row registers, 480 flip-flops at 87.5% gated
-     - 0.6
+     - 0.7
      - cell views
    * - total
-     - 26.3, of which 21.6 on the macro view
+     - 25.6, of which 21.5 on the macro view
      -
 
-That gives about 124 mW, 11 mW under the goal.
-The macro saving is an estimate twice over: the view is typical only, and whether a real macro draws its clock power with the chip enable low is what the view assumes and not what it measures.
-The cell savings alone would take the block to about 146 mW, so the goal is met only with the macro saving counted.
+That gives about 124.9 mW, 10 mW under the goal.
+Every figure here is an estimate, because the macros' view is typical only and 56.6 mW of the 150.5 mW baseline comes from it.
+The macro saving is an estimate twice over, since whether a real macro draws its clock power with the chip enable low is what the view assumes and not what it measures.
+The cell savings alone would take the block to about 146.4 mW, so the goal is met only with the macro saving counted.
 The 21.0 mW added at 1.5 mW an SRAM is fixed and does not change.
 
-The project's own power report (``make power-report``) takes the routed or placed database, simulates the workload on its netlist, and gives the power by unit and by class.
+The project's own power report (``make power-report``) takes a layout stage, simulates the workload on its netlist, and gives the power by unit and by class.
 Each change above is judged with it at placement before the layout is routed.
+
+The change is a new RTL freeze, not an ECO of release 1.0, and keeps the outline of the first freeze (194.076 x 291.114 um).
+Release 1.0 stays buildable from its own commit.
 
 Size
 ----

@@ -330,8 +330,19 @@ module attn_pipe #(
 
     assign launch_data[m] = data;
 
+    // The macro charges its clock power on every edge, so it is clocked
+    // only where the registered chip enable asks for an access.
+    logic macro_clk;
+
+    clock_gate macro_gate (
+      .clk        (clk),
+      .enable     (launch_ce[m]),
+      .test_enable(test_enable),
+      .gated_clk  (macro_clk)
+    );
+
     sram_256x128 u_memory (
-      .clk  (clk),
+      .clk  (macro_clk),
       .ce   (launch_ce[m]),
       .we   (launch_we[m]),
       .addr (launch_address[m]),

@@ -105,27 +105,57 @@ module bias_gather #(
   // advance of the next cycle and the address stage valid that it will see,
   // so that a hold still stops the read in its own cycle.
   logic [5:0]   address;
+  logic [5:0]   address_next;
+  logic         read_wanted;
   logic         read_next;
   logic         enable;
+  logic         table_clk;
   logic [239:0] table_word;
   logic [15:0]  unused_table_bits;
 
+  assign address_next = bias_we ? bias_row : advance ? row_delay[DELAY-1] : address;
+
   always_ff @(posedge clk) begin
-    if (bias_we) begin
-      address <= bias_row;
-    end else if (advance) begin
-      address <= row_delay[DELAY-1];
+    address <= address_next;
+  end
+
+  // HELD ROW
+  // A row stays the same for the eight keys of a key row, and the macro
+  // output holds the last row read, so a read of that row again is skipped.
+  // A table write or a core reset forgets the held row.
+  logic       row_held;
+  logic [5:0] held_row;
+
+  assign read_wanted = !rst & advance_next & (advance ? valid[DELAY-1] : valid[DELAY]);
+  assign read_next = read_wanted & !(row_held & (held_row == address_next));
+
+  always_ff @(posedge clk) begin
+    if (rst | bias_we) begin
+      row_held <= 1'b0;
+    end else if (read_next) begin
+      row_held <= 1'b1;
     end
   end
 
-  assign read_next = !rst & advance_next & (advance ? valid[DELAY-1] : valid[DELAY]);
+  always_ff @(posedge clk) begin
+    if (read_next) begin
+      held_row <= address_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     enable <= bias_we | read_next;
   end
 
-  sram_64x256 bias_table (
+  clock_gate table_gate (
     .clk(clk),
+    .enable(enable),
+    .test_enable(test_enable),
+    .gated_clk(table_clk)
+  );
+
+  sram_64x256 bias_table (
+    .clk(table_clk),
     .ce(enable),
     .we(write_pending),
     .addr(address),
@@ -134,12 +164,28 @@ module bias_gather #(
   );
 
   // ROW REGISTER
+  // Loads only when the macro output has changed since the last load.
+  logic         read_done;        // a read at the last edge
+  logic         row_stale;        // a read since the last load
+  logic         row_load;
   logic         row_clk;
   logic [239:0] row_word;
 
+  assign row_load = advance & read_valid & (read_done | row_stale);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_done <= 1'b0;
+      row_stale <= 1'b0;
+    end else begin
+      read_done <= enable & !write_pending;
+      row_stale <= (read_done | row_stale) & !row_load;
+    end
+  end
+
   clock_gate row_gate (
     .clk(clk),
-    .enable(advance & read_valid),
+    .enable(row_load),
     .test_enable(test_enable),
     .gated_clk(row_clk)
   );

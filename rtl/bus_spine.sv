@@ -2,6 +2,7 @@
 module bus_spine (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
 
   input  logic         tok_in_valid,
   input  logic [2:0]   tok_in_head,
@@ -55,8 +56,31 @@ module bus_spine (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The beat fields load only with a valid beat, since idle fields carry no
+  // meaning and the 535 flip-flops of a stage would otherwise be clocked.
+  // They also load during reset, so that every field is known after it.
+  logic tok_west_clk;
+  logic res_west_clk;
+
+  clock_gate tok_west_gate (
+    .clk        (clk),
+    .enable     (tok_in_valid | rst),
+    .test_enable(test_enable),
+    .gated_clk  (tok_west_clk)
+  );
+
+  clock_gate res_west_gate (
+    .clk        (clk),
+    .enable     (res_in_valid | rst),
+    .test_enable(test_enable),
+    .gated_clk  (res_west_clk)
+  );
+
+  always_ff @(posedge tok_west_clk) begin
     tok_west_beat <= {tok_in_head, tok_in_kind, tok_in_index, tok_in_data};
+  end
+
+  always_ff @(posedge res_west_clk) begin
     res_west_beat <= {res_in_head, res_in_index, res_in_half, res_in_data};
   end
 
@@ -82,8 +106,28 @@ module bus_spine (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic tok_middle_clk;
+  logic res_middle_clk;
+
+  clock_gate tok_middle_gate (
+    .clk        (clk),
+    .enable     (tok_west_valid | rst),
+    .test_enable(test_enable),
+    .gated_clk  (tok_middle_clk)
+  );
+
+  clock_gate res_middle_gate (
+    .clk        (clk),
+    .enable     (res_west_valid | fill_valid | rst),
+    .test_enable(test_enable),
+    .gated_clk  (res_middle_clk)
+  );
+
+  always_ff @(posedge tok_middle_clk) begin
     tok_middle_beat <= tok_west_beat;
+  end
+
+  always_ff @(posedge res_middle_clk) begin
     res_middle_beat <= fill_taken ? fill_beat : res_west_beat;
   end
 
@@ -103,8 +147,28 @@ module bus_spine (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic tok_east_clk;
+  logic res_east_clk;
+
+  clock_gate tok_east_gate (
+    .clk        (clk),
+    .enable     (tok_middle_valid | rst),
+    .test_enable(test_enable),
+    .gated_clk  (tok_east_clk)
+  );
+
+  clock_gate res_east_gate (
+    .clk        (clk),
+    .enable     (res_middle_valid | rst),
+    .test_enable(test_enable),
+    .gated_clk  (res_east_clk)
+  );
+
+  always_ff @(posedge tok_east_clk) begin
     tok_east_beat <= tok_middle_beat;
+  end
+
+  always_ff @(posedge res_east_clk) begin
     res_east_beat <= res_middle_beat;
   end
 

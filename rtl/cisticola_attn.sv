@@ -88,6 +88,7 @@ module cisticola_attn #(
   bus_spine u_spine (
     .clk          (clk),
     .rst          (core_rst),
+    .test_enable  (scan_mode),
     .tok_in_valid (tok_in_valid),
     .tok_in_head  (tok_in_head),
     .tok_in_kind  (tok_in_kind),

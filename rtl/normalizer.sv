@@ -43,6 +43,41 @@ module normalizer (
   assign align = active & (step == 4'd3);
   assign first_round = (round == 3'd0);
 
+  // STEP GATES
+  // Each group loads at one step of a round, once in 14 cycles.
+  logic select_clk;
+  logic negate_clk;
+  logic normalize_clk;
+  logic divide_clk;
+
+  clock_gate select_gate (
+    .clk        (clk),
+    .enable     (select),
+    .test_enable(test_enable),
+    .gated_clk  (select_clk)
+  );
+
+  clock_gate negate_gate (
+    .clk        (clk),
+    .enable     (negate),
+    .test_enable(test_enable),
+    .gated_clk  (negate_clk)
+  );
+
+  clock_gate normalize_gate (
+    .clk        (clk),
+    .enable     (normalize),
+    .test_enable(test_enable),
+    .gated_clk  (normalize_clk)
+  );
+
+  clock_gate divide_gate (
+    .clk        (clk),
+    .enable     (active & (step >= 4'd3)),
+    .test_enable(test_enable),
+    .gated_clk  (divide_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;
@@ -94,11 +129,14 @@ module normalizer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (select & first_round) begin
+  always_ff @(posedge select_clk) begin
+    if (first_round) begin
       divisor_top <= sum_top;
     end
-    if (negate & first_round) begin
+  end
+
+  always_ff @(posedge negate_clk) begin
+    if (first_round) begin
       divisor <= 31'(hold_sum) << (5'd30 - divisor_top);
     end
   end
@@ -127,20 +165,16 @@ module normalizer (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (select) begin
-        lane <= lane_word;
-      end
+    always_ff @(posedge select_clk) begin
+      lane <= lane_word;
     end
 
     // magnitude
     // The pack of the last round has taken the sign, zero and top of its
     // lane by now, so they are loaded here and not at the align step.
-    always_ff @(posedge clk) begin
-      if (negate) begin
-        magnitude <= lane[31] ? 31'(-lane) : lane[30:0];
-        lane_sign <= lane[31];
-      end
+    always_ff @(posedge negate_clk) begin
+      magnitude <= lane[31] ? 31'(-lane) : lane[30:0];
+      lane_sign <= lane[31];
     end
 
     // leading one
@@ -153,21 +187,19 @@ module normalizer (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (normalize) begin
-        alignment <= 5'd30 - leading;
-        lane_zero <= (magnitude == 31'd0);
-        lane_top <= leading;
-      end
+    always_ff @(posedge normalize_clk) begin
+      alignment <= 5'd30 - leading;
+      lane_zero <= (magnitude == 31'd0);
+      lane_top <= leading;
     end
 
     assign difference = {1'b0, remainder} - {2'b00, divisor};
 
     // restoring divide, one quotient bit per cycle
-    always_ff @(posedge clk) begin
+    always_ff @(posedge divide_clk) begin
       if (align) begin
         remainder <= 32'(magnitude << alignment);
-      end else if (active & (step > 4'd3)) begin
+      end else begin
         if (!difference[32]) begin
           remainder <= difference[31:0] << 1;
         end else begin
