@@ -110,7 +110,7 @@ proc chain_successor {net} {
         if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
           return [list flop $inst]
         }
-        if {[regexp {^(BUF|HB)} $master]} {
+        if {[regexp {^(BUF|HB|INV)} $master]} {
           set output [[$inst findITerm Y] getNet]
           if {$output ne "NULL" && [lsearch -exact $seen $output] < 0} {
             lappend seen $output
@@ -174,7 +174,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
         incr sinks
       }
     }
-    if {$sinks != 1 || $driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+    if {$sinks != 1 || $driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
       break
     }
     set out_pin [$driver findITerm A]
@@ -223,8 +223,13 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set net [[$inst findITerm QN] getNet]
   }
   if {$out_pin ne ""} {
+    # The path may start at the kept port buffer itself.
+    set out_inst [$out_pin getInst]
+    set kept [$out_inst isDoNotTouch]
+    $out_inst setDoNotTouch 0
     $out_pin disconnect
     $out_pin connect $net
+    $out_inst setDoNotTouch $kept
   } else {
     $out_port disconnect
     $out_port connect $net
@@ -238,7 +243,7 @@ set removed 1
 while {$removed > 0} {
   set removed 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
       continue
     }
     set output [[$inst findITerm Y] getNet]

@@ -7,8 +7,10 @@ link_design $::env(DESIGN)
 read_constraints
 
 # OUTLINE
-# The die is a 3:2 rectangle, west and east being the long edges. Its core holds
-# the synthesized cells and macros at the starting utilization.
+# The die is a 3:2 rectangle, west and east being the long edges. It was sized
+# at the first RTL freeze for the synthesized cells and macros at the starting
+# utilization, and keeps that outline through later freezes, so the area
+# that the cells now take is only reported.
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -21,19 +23,14 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.63
 set core_margin 0.54
 set site_width 0.054
-set row_height 0.27
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-
-# Width w and height 1.5 w of the die give (w - 2m)(1.5 w - 2m) of core.
-set m $core_margin
-set die_width [expr {(5.0 * $m + sqrt($m * $m + 6.0 * $core_target)) / 3.0}]
-set die_width [expr {ceil($die_width / (2 * $site_width)) * 2 * $site_width}]
+set die_width 194.076
 set die_height [expr {1.5 * $die_width}]
-puts [format "OUTLINE cells %.1f um2, macros %.1f um2, die %.3f x %.3f um" \
-  $cell_area $macro_area $die_width $die_height]
+set m $core_margin
+set core_area [expr {($die_width - 2 * $m) * ($die_height - 2 * $m)}]
+puts [format "OUTLINE cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, %.1f%% of the core" \
+  $cell_area $macro_area $die_width $die_height [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
