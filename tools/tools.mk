@@ -85,3 +85,24 @@ bench:
 
 xcheck:
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" RTL_FILES="$(RTL_FILES)" bash tests/xcheck.sh
+
+# GATE CHECKS
+# The testbench with the clock gate checks bound in: clean over every plusargs
+# entry of the design, then on a copy of the RTL for each gate mutant, which
+# must fail on a message of the checks. Each run takes one thread, so THREADS
+# runs go at once.
+GATE_DIR ?= $(SIM_DIR)/gate_checks
+GATE_FILES = $(filter-out tb/gate_checks.sv,$(BENCH_FILES)) tb/gate_checks.sv
+GATE_SIM ?= $(SIM) sim -f {files} --top $(BENCH_TOP) --seed 1 --threads 1 --build-threads 1
+
+.PHONY: gate-checks gate-mutants
+
+gate-checks:
+	@mkdir -p $(GATE_DIR)
+	printf '%s\n' $(GATE_FILES) $(RTL_FILES) $(ICG_MODEL) > $(GATE_DIR)/bench.f
+	SIM_COMMAND="$(GATE_SIM)" BENCH_LIST=$(GATE_DIR)/bench.f GATE_WORK=$(GATE_DIR) \
+	  python3 scripts/gate_mutants.py --clean --jobs $(THREADS)
+
+gate-mutants: gate-checks
+	SIM_COMMAND="$(GATE_SIM)" BENCH_LIST=$(GATE_DIR)/bench.f GATE_WORK=$(GATE_DIR)/mutants \
+	  python3 scripts/gate_mutants.py --stuck-at-zero --jobs $(THREADS)
