@@ -92,7 +92,7 @@ clean:
 CI_BUILD ?= build/ci/run
 CI_CONFIG = signoff/$(DESIGN).toml
 CI_CORES ?= $(THREADS)
-CI_STEPS = function flow early floorplan equivalence
+CI_STEPS = function gates flow early floorplan equivalence
 # The netlist path is exported, so each stage call names it with the build folder.
 CI_MAKE = $(MAKE) --no-print-directory BUILD=$(CI_BUILD) NETLIST=$(CI_BUILD)/synth.v
 
@@ -116,6 +116,9 @@ ci-function:
 	signoff run $(CI_CONFIG) -j $(CI_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function \
 	  2>&1 | tee build/signoff/ci-function.log
 	@$(call signoff_verdict,build/signoff/ci-function.log)
+
+ci-gates:
+	$(MAKE) --no-print-directory gate-mutants SIM_DIR=$(CI_BUILD)/sim
 
 ci-flow:
 	$(CI_MAKE) eco
@@ -251,7 +254,7 @@ signoff:
 	$(MAKE) --no-print-directory gds views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --record || status=1; \
-	$(MAKE) --no-print-directory -k model-test xcheck check-floorplan checks check-abstract check-liberty check-array \
+	$(MAKE) --no-print-directory -k model-test xcheck gate-mutants check-floorplan checks check-abstract check-liberty check-array \
 	  check-negatives formal || status=1; \
 	exit $$status
 
