@@ -271,7 +271,8 @@ Release 1.0 stays buildable from its own commit.
 Size
 ----
 
-The first full synthesis at SS gave 105,308 cells. At RTL freeze synthesis gives 102,037 cells, of which 22,078 are flip-flops, 17,992 inverters and 96 clock gates, with 15,279 um2 of standard cells and 19,966 um2 of macros.
+The first full synthesis at SS gave 105,308 cells. At the first RTL freeze synthesis gave 102,037 cells, of which 22,078 were flip-flops, 17,992 inverters and 96 clock gates, with 15,279 um2 of standard cells and 19,966 um2 of macros.
+At the freeze of release 1.1 it gives 103,761 cells, of which 22,096 are flip-flops, 19,682 inverters and 124 clock gates, with 15,406 um2 of standard cells.
 One pipe is about 47,000 cells, against the estimate of 36,000.
 Most of the difference is inverters, because the scan-capable flip-flop of ASAP7 has only an inverted output, and the P·V lanes (28,000 cells a pipe).
 ``PIPES`` stays at 2, the planned value: 102,000 cells fit the sign-off run on this machine (about 110,000 in one level), and one pipe would leave four of the network's eight heads uncovered by the four-instance array.
@@ -347,27 +348,38 @@ It drives the buses and the AXI4-Lite slave, compares every result beat with the
    * - ``test=workload``
      - both pipes and six other heads, window n+2 sent when window n's last beat leaves; prints ``FIGURE window_cycles``
 
-Three mutants of the sign-off mutant check survive every run.
-None of them can change an output in any cycle while ``scan_mode`` is 0, so no run is written for them, and ``make formal`` proves each of them equivalent in functional mode (``tb/formal``).
+Four mutants of the sign-off mutant check survive every run on the RTL of release 1.1.
+None of them changes an output in the runs of the testbench, and each is answered by a proof or by the gate checks below.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - why no output changes
-     - proof
+     - answer
    * - ``normalize`` stuck at 1 in pipe 1 (``rtl/normalizer.sv``)
      - ``alignment``, ``lane_zero`` and ``lane_top`` are computed from ``magnitude`` alone, which changes only at step 1. The align step and the result beat that read them are reached from step 1 only through step 2, where both versions load them, and ``magnitude`` does not change in between.
-     - miter of the normalizer and its mutant, free inputs, k-induction
+     - ``make formal``: miter of the normalizer and its mutant, free inputs, k-induction
    * - ``step == 4'd0`` stuck at 1 in ``select`` of pipe 1 (``rtl/normalizer.sv``)
      - The extra loads of ``lane`` and ``divisor_top`` take the same round's lane and the same sum, because ``round_select`` changes only at the end of a round and the hold registers only with ``hold_valid``. A difference would need a new sum in the 14 cycles of round 0. Pulses of ``hold_valid`` come once per query, at least 128 cycles apart, and a core reset also stops the normalizer.
-     - miter under the hold rule (hold registers change only with ``hold_valid``, pulses at least 128 cycles apart), which is proved on ``pv_accum`` under a key-spacing rule, which in turn is proved on the head pipe
-   * - ``read_next`` stuck at 1 for the high Q macro of pipe 0 (``rtl/attn_pipe.sv``)
-     - The extra reads address ``{run_buffer, query}``, the row of the query in progress. The score unit takes the Q word only with the first key of a query. From that key's read to its capture the address stays the same and the buffer being read is never written, so the captured word is the same.
-     - one head pipe with free SRAM data beside a model of the mutant's reads: at every Q capture both last reads are of the same row, with no write to it between them
+     - ``make formal``: miter under the hold rule (hold registers change only with ``hold_valid``, pulses at least 128 cycles apart), which is proved on ``pv_accum`` under a key-spacing rule, which in turn is proved on the head pipe
+   * - ``first_round`` stuck at 1 as the condition of the ``divisor`` load in pipe 1 (``rtl/normalizer.sv``)
+     - The mutant loads ``divisor`` at step 1 of every round, from ``hold_sum`` and ``divisor_top``. The hold registers change only with ``hold_valid``, which restarts round 0, and ``divisor_top`` loads only in round 0, so every extra load writes the value that is already there.
+     - ``make formal``: miter under the stability part of the hold rule alone
+   * - ``row_held`` inverted in pipe 1 (``rtl/bias_gather.sv``)
+     - The held-row flag decides only whether a read of the row that the macro output holds is skipped. Where the mutant reads a row again, the same word comes out, so no output changes and only the power saving is lost.
+     - ``make gate-checks``: the bias macro is never read at the row that its output holds with no table write or core reset between. A copy with every skip taken away passes the testbench and fails this check. A stale row after a table write does change results, and ``test=layer`` fails on a copy in which the flag's use in ``read_next`` is inverted. The sign-off mutant itself passes every run, and we have not rebuilt it in our own copies, so which of the two it is was not seen.
 
 The proofs cover functional mode and the cycles after the first reset, and the normalizer proofs take its clock gates as enables.
 Each has controls that must fail (a mutant that does change an output, or a rule taken away), and the chain of three rules for the ``select`` mutant is joined by hand.
+The proof for the ``read_next`` mutant of release 1.0 (``tb/formal/read_schedule``) still runs, though that mutant is no longer drawn as a survivor.
+
+A clock gate whose enable opens on extra cycles changes no output, so the testbench can't see it.
+``tb/gate_checks.sv`` binds checks into the pipe, the bus spine and the egress slot that tie every gate's enable to the access it serves, at every edge after reset in every run of the testbench.
+For an SRAM gate that is a read or write at the macro pins, for a bus gate a valid beat at its register's input, and for a normalizer gate the step of the round in the check's own model.
+Where the enable is the access signal itself (the SRAM gates and the west bus gates), the check can only restate it, and the rules that go further sit on the chip enable.
+``make gate-mutants`` sets each of the 27 gate enables to 1 and to 0 in a copy of the RTL, and takes the row reuse away in two ways, and every one must fail on a message of the checks.
+The checks do not run in scan mode, before the first reset, or on the netlist.
 
 Our own scripts cover what the sign-off command does not measure: the four-state check after reset (``make xcheck``), the scan flush through all 16 chains (``make scan-flush``), insertion delay, skew and clock slew per mode and corner (``make check-clock-tree``), the SLVT share (``make check-vt``), pin sides, layers and level partners on the DEF and the LEF abstract (``make check-pins``, ``make check-abstract``), the floorplan and scan targets (``make check-floorplan``), the Liberty models against full timing (``make check-liberty``) and the four-instance array (``make check-array``).
 ``make check-negatives`` runs each of these on its bad inputs in ``tests/cases/checks`` and fails unless every one fails for its reason.
@@ -375,6 +387,7 @@ Our own scripts cover what the sign-off command does not measure: the four-state
 RTL freeze
 ----------
 
-The RTL is frozen at commit 2d9528f.
-The outline that 63% starting utilization gives at that commit is a die of 194.076 x 291.114 um.
+Release 1.0 was frozen at commit 2d9528f.
+The outline that 63% starting utilization gives at that commit is a die of 194.076 x 291.114 um, and every later freeze keeps it.
+Release 1.1 is frozen at commit 4b360e7, the clock gating change of the power section, at 63.2% of the same core.
 From here on an RTL change needs a reason from a report, a review finding or a failing test, written in its commit and in the runs record.

@@ -7,6 +7,7 @@ MUTANTS = {
     "normalize_one": ("assign normalize = active & (step == 4'd2);", "assign normalize = 1'b1;"),
     "normalize_zero": ("assign normalize = active & (step == 4'd2);", "assign normalize = 1'b0;"),
     "select_active": ("assign select = active & (step == 4'd0);", "assign select = active & 1'b1;"),
+    "divisor_rounds": ("    if (first_round) begin\n      divisor <=", "    if (1'b1) begin\n      divisor <="),
 }
 
 HEADER = ("module normalizer (", "module normalizer_mutant (")

@@ -122,6 +122,7 @@ module normalizer_miter (
   end
 
   // OUTPUTS
+`ifndef DIVISOR_CONTROL
   always_comb begin
     assert (mutant_valid == reference_valid);
     assert (mutant_head == reference_head);
@@ -129,6 +130,30 @@ module normalizer_miter (
     assert (mutant_half == reference_half);
     assert (mutant_data == reference_data);
   end
+`endif
+
+`ifdef DIVISOR_CONTROL
+  // The divisor mutant reaches an output only when round 1 is packed, 31
+  // cycles in, which took the solver over 20 minutes, so its control
+  // compares only the register where the change first shows, under the
+  // same condition as the proof's lemma.
+  logic control_queried;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      control_queried <= 1'b0;
+    end else if (hold_valid) begin
+      control_queried <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    if (!first_cycle & control_queried
+        & !(reference.active & (reference.round == 3'd0) & (reference.step <= 4'd1))) begin
+      assert (mutant.divisor == reference.divisor);
+    end
+  end
+`endif
 
 `ifdef PROOF
   // INDUCTION LEMMAS
@@ -148,7 +173,9 @@ module normalizer_miter (
       assert (mutant.step == reference.step);
       assert (mutant.pack == reference.pack);
       assert (mutant.pack_round == reference.pack_round);
+`ifndef MUTANT_DIVISOR
       assert (mutant.divisor == reference.divisor);
+`endif
     end
   end
 
@@ -183,6 +210,50 @@ module normalizer_miter (
   always_comb begin
     if (!first_cycle) begin
       assert (mutant.divisor_top == reference.divisor_top);
+    end
+  end
+`endif
+
+`ifdef MUTANT_DIVISOR
+  // The mutant reloads divisor at step 1 of every round. Under the hold rule
+  // hold_sum and divisor_top are those of round 0 by then, so it loads the
+  // same value.
+  logic queried;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queried <= 1'b0;
+    end else if (hold_valid) begin
+      queried <= 1'b1;
+    end
+  end
+
+  for (genvar e = 0; e < ENGINES; e++) begin : divisor_engine
+    always_comb begin
+      if (!first_cycle) begin
+        assert (mutant.engine[e].lane == reference.engine[e].lane);
+        assert (mutant.engine[e].alignment == reference.engine[e].alignment);
+        assert (mutant.engine[e].lane_zero == reference.engine[e].lane_zero);
+        assert (mutant.engine[e].lane_top == reference.engine[e].lane_top);
+      end
+    end
+  end
+
+  always_comb begin
+    if (!first_cycle) begin
+      assert (mutant.divisor_top == reference.divisor_top);
+      assert (queried | !dividing);
+      assert (!dividing | (rule.since_valid == 8'(14 * reference.round + reference.step)));
+      // Before the first query after a reset the mutant may hold another
+      // divisor, loaded in the reset cycle, which round 0 replaces unread.
+      if (queried & !(dividing & (reference.round == 3'd0) & (reference.step <= 4'd1))) begin
+        assert (mutant.divisor == reference.divisor);
+      end
+      // A hold_valid shows the new sum in its own cycle and restarts round 0.
+      if (dividing & !hold_valid & ((reference.round != 3'd0) | (reference.step > 4'd1))) begin
+        assert (reference.divisor == 31'(hold_sum) << (5'd30 - reference.divisor_top));
+        assert (reference.divisor_top == reference.sum_top);
+      end
     end
   end
 `endif

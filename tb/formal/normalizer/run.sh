@@ -7,7 +7,7 @@ build=${FORMAL_WORK:-$root/build/formal/normalizer}
 export NORMALIZER_MUTANTS=$build/mutants
 
 # MUTANT COPIES
-for mutant in normalize_one normalize_zero select_active; do
+for mutant in normalize_one normalize_zero select_active divisor_rounds; do
   python3 "$here/mutate.py" "$mutant" "$root/rtl/normalizer.sv" "$NORMALIZER_MUTANTS/$mutant.sv" || exit 1
 done
 
@@ -16,12 +16,14 @@ done
 tasks=(
   normalize_one:PASS
   select_active_rule:PASS
+  divisor_rounds_rule:PASS
   accum_rule:PASS
   pipe_spacing:PASS
   normalize_zero_free:FAIL
   normalize_zero_rule:FAIL
   select_active_free:FAIL
   select_active_unspaced:FAIL
+  divisor_rounds_free:FAIL
   accum_free:FAIL
   pipe_key_free:FAIL
 )
@@ -47,7 +49,7 @@ for entry in "${tasks[@]}"; do
     verdict=wrong
   elif [ "$expected" = PASS ] && [ $code -ne 0 ]; then
     verdict=wrong
-  elif [ "$expected" = FAIL ] && { [ $code -ne 2 ] || [ ! -s "$workdir/engine_0/trace.vcd" ]; }; then
+  elif [ "$expected" = FAIL ] && { [ $code -ne 2 ] || ! ls "$workdir"/engine_*/trace*.vcd > /dev/null 2>&1; }; then
     verdict=wrong
   fi
 
