@@ -17,8 +17,9 @@ elif [ -f design.json ]; then
 else
   rtl=(rtl/*.sv)
 fi
-icg_model=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-printf '%s\n' tb/xcheck_tb.sv "${rtl[@]}" models/*.sv "$icg_model" > "$build/files.f"
+cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t
+printf '%s\n' tb/xcheck_tb.sv "${rtl[@]}" models/*.sv ${cells}_SEQ_RVT_TT_220101.v ${cells}_SIMPLE_RVT_TT_201020.v \
+  ${cells}_INVBUF_RVT_TT_201020.v > "$build/files.f"
 
 # RUN
 $sim -f "$build/files.f" > "$build/xcheck.log" 2>&1
