@@ -63,7 +63,7 @@ equiv: $(NETLIST) $(EQ_NETLIST)
 
 # SIMULATION
 SIM_DIR ?= build/sim
-ICG_MODEL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CELL_MODELS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_,SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v INVBUF_RVT_TT_201020.v)
 BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 FOUR_STATE_SIM ?= $(SIM) sim --top xcheck_tb --seed 1
@@ -71,7 +71,7 @@ FOUR_STATE_SIM ?= $(SIM) sim --top xcheck_tb --seed 1
 # Each run of the testbench takes one entry of the design's plusargs, and passes on its last line alone.
 bench:
 	@mkdir -p $(SIM_DIR)
-	printf '%s\n' $(BENCH_FILES) $(RTL_FILES) $(ICG_MODEL) > $(SIM_DIR)/bench.f
+	printf '%s\n' $(BENCH_FILES) $(RTL_FILES) $(CELL_MODELS) > $(SIM_DIR)/bench.f
 	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | { \
 	  failed=0; \
 	  while read -r arguments; do \
@@ -99,7 +99,7 @@ GATE_SIM ?= $(SIM) sim -f {files} --top $(BENCH_TOP) --seed 1 --threads 1 --buil
 
 gate-checks:
 	@mkdir -p $(GATE_DIR)
-	printf '%s\n' $(GATE_FILES) $(RTL_FILES) $(ICG_MODEL) > $(GATE_DIR)/bench.f
+	printf '%s\n' $(GATE_FILES) $(RTL_FILES) $(CELL_MODELS) > $(GATE_DIR)/bench.f
 	SIM_COMMAND="$(GATE_SIM)" BENCH_LIST=$(GATE_DIR)/bench.f GATE_WORK=$(GATE_DIR) \
 	  python3 scripts/gate_mutants.py --clean --jobs $(THREADS)
 
