@@ -173,6 +173,7 @@ The builder gets a skew bound of 35 ps, because without one it spends skew on da
 The routed block has 42.7 ps of skew over all sinks at SS, with the SRAM clock pins on leaves of their own near the macros.
 
 Each reset passes through two flip-flops on its own clock for assertion and release, and the flip-flops after them reset synchronously, since ASAP7's scan flip-flops have no asynchronous reset.
+The scan bypass after the two flip-flops is built from kit cells, so that with ``scan_mode`` at 0 the raw reset meets a gate whose output is constant and reaches nothing but the first flip-flop.
 In ``shift`` both clock ports run at 100 MHz, ``scan_en`` and ``scan_mode`` are 1, the reset synchronizers are bypassed and the clock gates are open.
 In ``func`` both scan inputs are 0 by case analysis.
 
@@ -272,7 +273,7 @@ Size
 ----
 
 The first full synthesis at SS gave 105,308 cells. At the first RTL freeze synthesis gave 102,037 cells, of which 22,078 were flip-flops, 17,992 inverters and 96 clock gates, with 15,279 um2 of standard cells and 19,966 um2 of macros.
-At the freeze of release 1.1 it gives 103,761 cells, of which 22,096 are flip-flops, 19,682 inverters and 124 clock gates, with 15,406 um2 of standard cells.
+At the freeze of release 1.1 it gives 101,369 cells, of which 22,096 are flip-flops, 18,559 inverters and 124 clock gates, with 15,216 um2 of standard cells.
 One pipe is about 47,000 cells, against the estimate of 36,000.
 Most of the difference is inverters, because the scan-capable flip-flop of ASAP7 has only an inverted output, and the P·V lanes (28,000 cells a pipe).
 ``PIPES`` stays at 2, the planned value: 102,000 cells fit the sign-off run on this machine (about 110,000 in one level), and one pipe would leave four of the network's eight heads uncovered by the four-instance array.
@@ -389,5 +390,5 @@ RTL freeze
 
 Release 1.0 was frozen at commit 2d9528f.
 The outline that 63% starting utilization gives at that commit is a die of 194.076 x 291.114 um, and every later freeze keeps it.
-Release 1.1 is frozen at commit 4b360e7, the clock gating change of the power section, at 63.2% of the same core.
+Release 1.1 is frozen at commit 153707a: the clock gating change of the power section (4b360e7) and the reset synchronizers' bypass built from kit cells, at 62.9% of the same core.
 From here on an RTL change needs a reason from a report, a review finding or a failing test, written in its commit and in the runs record.
