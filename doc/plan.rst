@@ -283,7 +283,9 @@ Floorplan
 
 The outline is sized from the synthesized area at 63% utilization:
 (15,279 + 19,966) um2 / 0.63 = 55,944 um2 of core.
-With a 0.54 um core margin and a 3:2 aspect ratio this gives a die of 194.076 x 291.114 um, west and east being the long edges.
+With a 0.54 um core margin and a 3:2 aspect ratio this gives a die of 194.076 x 291.114 um (56,498 um2), west and east being the long edges, and a core of 192.996 x 290.034 um (55,975 um2).
+Utilization in this plan, the runs and the README is the area of the standard cells (taps included, fill left out) and the macros over that core.
+The sign-off figures count other areas: ``cell_area_um2`` is the standard cells alone and ``core_area_um2`` the placement rows (37,102 um2).
 
 - Each pipe's seven macros stand in one row along its outer edge, pipe 0 north and pipe 1 south, as mirror images.
   The row is Q, K and V pairs, then the bias macro, 133.57 um of macros and four channels of 14.3 um.

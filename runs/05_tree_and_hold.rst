@@ -189,7 +189,7 @@ Its run on bc4cd4b's RTL, at one thread a task:
      - FAIL
      - 2 to 58
 
-A second run of ``make formal`` in a fresh checkout of 274209d passed in 14.2 minutes, with ``pipe_spacing`` at 598 s against its 1,200 s time-out.
+A second run of ``make formal`` in a fresh checkout of 274209d passed in 14.2 minutes (one task at a time), with ``pipe_spacing`` at 598 s against its 1,200 s time-out.
 
 The ``select`` mutant needs the spacing part of the hold rule, not only that the hold registers change with ``hold_valid``: a pulse in step 13 of round 0 reloads ``divisor_top`` one cycle before the round 0 beat is packed, and ``res_data`` then differs while ``res_valid`` is low.
 The K macro control failed at step 389, where a V write holds the pipe for one cycle and the mutant reads the next key's row early.

@@ -68,12 +68,12 @@ The array figures and every slack into or out of an SRAM are estimates, because 
 Views
 -----
 
-.. include:: release_views.rst
+.. include:: release_views_1_0.rst
 
 An earlier release build of the same layout, from a working copy whose commit is not in the history, gave the same checksums for the ten views other than the GDS.
 The GDS of this run and that of a second build of bc4cd4b in the working checkout have the same 18,267,236 records, and differ only in the date stamps of the library header and its 190 structures.
 
-CI (``.ci/run``) passed on bc4cd4b in a fresh checkout with no home folder set, in 26.7 minutes.
+CI (``.ci/run``) passed on bc4cd4b in a fresh checkout with no home folder set, in 26.7 minutes at ``-j 4``.
 
 Not checked
 -----------

@@ -3,7 +3,8 @@ Runs
 
 Every run is the full-size design (two head pipes, 14 SRAMs) through the flow of its commit, at 4 threads.
 Slack is the flow's own report at SS in ``func`` (5% derate, 21 ps setup and 8 ps hold uncertainty), after extraction for routed runs.
-Area is standard-cell area over the core, macros included in the utilization.
+Area is the flow's design area, standard cells (taps included, fill excluded) and the 19,966 um2 of macros together, and its share is that area over the core, the die less its 0.54 um margin (55,975 um2 from run 2 on).
+The sign-off figures name other areas: ``cell_area_um2`` is the standard cells alone, and ``core_area_um2`` (37,102 um2) is the area of the placement rows.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +17,7 @@ Area is standard-cell area over the core, macros included in the utilization.
      - hold WNS (ps)
      - global route overflow
      - router DRC
-     - cell area (um2), utilization
+     - cells and macros (um2), share of the core
      - record
    * - 1
      - RTL before the score unit's eighth stage, first flow
@@ -78,3 +79,23 @@ Area is standard-cell area over the core, macros included in the utilization.
      - 0
      - 37,876, 68%
      - :doc:`06_release`
+   * - 7
+     - RTL 4b360e7 (clock gating), flow 6dccb49 (frozen outline, scan reorder through inverters)
+     - GDS
+     - +20.7
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 37,964, 67.8%
+     - :doc:`07_power_recovery`
+   * - 7b
+     - run 7 with ``repair_timing -recover_power 100`` in the tree stage, not taken
+     - GDS
+     - +13.9
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 38,032, 67.9%
+     - :doc:`07_power_recovery`
