@@ -25,6 +25,14 @@ repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
 repair_design -slew_margin 20
 repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
 repair_design -slew_margin 20
+
+# SCAN MODE NET
+# scan_mode is constant under the functional case analysis, so the electrical
+# repair passes its net by, while sign-off judges the slew at its 124 clock
+# gate pins at SS in both modes. One more pass runs with the case lifted.
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin 20
+read_constraints 1
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
