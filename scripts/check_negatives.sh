@@ -132,6 +132,10 @@ expect xcheck 'XCHECK FAIL [0-9]+: tok_out_valid [01] res_out_valid x' 'xcheck: 
 expect ci_gate 'FAIL  unrouted_nets 3 \(no pending row flow_unrouted' -- \
   python3 scripts/ci_gate.py $cases/unrouted_gate.txt /dev/null
 
+# POWER REPORT
+expect power_saif 'FAIL  activity file .*truncated.saif not read' 'power_report: FAIL' -- \
+  env POWER_DIR="$out/power_report" python3 scripts/power_report.py "$build" 6_final --saif $cases/power_report/truncated.saif
+
 # RELEASE RECORD
 mkdir -p "$out/release"
 cp "$views/$design.lef" "$out/release/"

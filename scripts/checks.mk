@@ -25,6 +25,15 @@ check-pins: $(BUILD)/6_final.def
 scan-flush: $(BUILD)/6_final.odb
 	SCAN_DIR=$(CHECK_DIR)/scan_flush $(PYTHON_EXE) scripts/scan_flush.py $(BUILD)/6_final.v
 
+# POWER REPORT
+# Power by unit and by class at the workload's activity, from a gate-level run
+# of the workload on the stage's netlist. POWER_STAGE is 3_place, 4_cts or
+# 6_final.
+POWER_STAGE ?= 6_final
+.PHONY: power-report
+power-report: $(BUILD)/$(POWER_STAGE).odb
+	POWER_DIR=$(CHECK_DIR)/power_$(POWER_STAGE) python3 scripts/power_report.py $(BUILD) $(POWER_STAGE)
+
 # BAD INPUTS
 # Every own check runs on its bad inputs in tests/cases/checks and must fail on
 # each for the reason that the input was made for. The view checks take theirs
