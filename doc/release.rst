@@ -1,11 +1,71 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 hands the same macro to chip integration, with every clock that serves no access gated (plan, section Clock gating and power).
+Its ports, pins, outline, timing budgets and integration notes are those of release 1.0.
+The one change seen at the ports is that an idle bus beat now carries the fields of the last beat that the register took (interface note, section Bus pass-through).
+
+Source and sign-off of 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - commit
+     - 858943a
+   * - RTL
+     - frozen at 153707a (plan, section RTL freeze)
+   * - sign-off run
+     - ``make release`` in a clean checkout of 858943a: SIGNOFF PASS, 28 checks passed, and every own check passed (run 8)
+   * - workload power at TT
+     - 119.85 mW, against the goal of at most 135 mW (estimate)
+   * - views
+     - ``build/cisticola_attn/views`` of that run
+
+The release run is made from a clean checkout of the release commit:
+
+#. ``make signoff`` rebuilds the block to GDS and views, runs the sign-off command with ``--record`` and then our own checks, bad inputs included (``make check-negatives``).
+#. ``make release-record RELEASE_TABLE=runs/release_views.rst`` writes the table of views below. ``make release`` runs both steps.
+
+The table and ``runs/signoff.csv`` of that run are committed after it.
+
+Views of 1.1
+~~~~~~~~~~~~
+
+Each view is listed with its size and SHA-256.
+
+.. include:: ../runs/release_views.rst
+
+Pending
+~~~~~~~
+
+``signoff/pending`` is empty.
+
+Known limits of 1.1
+~~~~~~~~~~~~~~~~~~~
+
+- The SRAM macros have a typical timing and power view only. Every slack of a path into or out of a macro, the Liberty models' SRAM paths, the array check, the power, the IR drop and the 24.6 mW saved in the macros rest on it and are estimates. The view charges its clock energy on every edge, so the saving assumes that a macro with its clock gated draws nothing for it.
+- The kit's extraction rules hold one corner, so the SPEF files of SS, TT and FF carry the same parasitics.
+- The four-instance array was timed from the timing models alone, not flat from the netlists and parasitics.
+- The port budgets assume that the chip clocks the registers around the array at the block's mean clock arrival (integration notes, section Clocks).
+- The LEF abstract carries no antenna data, and the kit has no antenna rules.
+- The GDS holds the date on which it was written, so its checksum differs between rebuilds of one layout.
+- Four mutants of the sign-off check survive. The plan's verification section answers each, by a proof of ``make formal`` or by the clock gate checks of ``make gate-checks``; the held-row mutant of the bias gather was not rebuilt in our own copies.
+
 Release 1.0
-===========
+-----------
 
-Release 1.0 hands the macro ``cisticola_attn``, with ``PIPES`` = 2, to chip integration.
+Release 1.0 (commit bc4cd4b) handed the macro ``cisticola_attn``, with ``PIPES`` = 2, to chip integration.
 The integration notes say how to place, clock, power and feed four abutted instances.
+Its commit, views and checksums below stay as released.
 
-Source and sign-off
--------------------
+Source and sign-off of 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -28,20 +88,15 @@ The release run is made from a clean checkout of the release commit:
 
 The table and ``runs/signoff.csv`` of that run are committed after it.
 
-Views
------
+Views of 1.0
+~~~~~~~~~~~~
 
 Each view is listed with its size and SHA-256.
 
-.. include:: ../runs/release_views.rst
+.. include:: ../runs/release_views_1_0.rst
 
-Pending
--------
-
-``signoff/pending`` is empty.
-
-Known limits
-------------
+Known limits of 1.0
+~~~~~~~~~~~~~~~~~~~
 
 - The SRAM macros have a typical timing view only. Every slack of a path into or out of a macro, the Liberty models' SRAM paths and the array check rest on it and are estimates (integration notes, section Estimates).
 - The SRAM power is what their Liberty states, so the power and IR drop figures are estimates.

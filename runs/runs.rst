@@ -99,3 +99,13 @@ The sign-off figures name other areas: ``cell_area_um2`` is the standard cells a
      - 0
      - 38,032, 67.9%
      - :doc:`07_power_recovery`
+   * - 8
+     - RTL 153707a (bypass from kit cells), flow 858943a (scan_mode net repaired), clean rebuild (``make release``)
+     - GDS, SIGNOFF PASS, own checks pass
+     - +12.5 (sign-off +21.4)
+     - 0
+     - +6.2 (sign-off +3.9)
+     - 0
+     - 0
+     - 37,832, 67.6%
+     - :doc:`08_release_1_1`
