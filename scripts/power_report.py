@@ -643,7 +643,8 @@ def main():
     # ACTIVITY
     notes = []
     if options.default_activity:
-        activity = "OpenSTA default activity with scan_en and scan_mode held at 0, no simulation"
+        activity = ("default activity, 0.1 a clock period and duty 0.5 on every input port and flip-flop output, "
+                    "scan_en and scan_mode held at 0, no simulation")
     elif saif:
         activity = f"SAIF {saif}"
     else:

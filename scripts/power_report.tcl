@@ -60,11 +60,15 @@ if {$::env(POWER_SAIF) ne ""} {
   }
 }
 
+# DEFAULT ACTIVITY
 # The timer leaves the case analysis of the functional mode out of its
-# default activity, so scan_en and scan_mode would toggle like any input and
-# mix every scan chain into the flip-flop outputs. Both are held at 0.
+# activities, so scan_en and scan_mode would toggle like any input and mix
+# each scan chain into the flip-flop outputs, which then depend on the chain
+# order. Both are held at 0. Flip-flop outputs get the default input activity
+# as well, since in loops of registers the propagated activity dies away.
 if {$::env(POWER_SAIF) eq ""} {
   set_power_activity -input_ports [get_ports {scan_en scan_mode}] -activity 0 -duty 0
+  set_power_activity -pins [all_registers -edge_triggered -output_pins] -activity 0.1 -duty 0.5
 }
 
 # PARASITICS
