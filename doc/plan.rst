@@ -264,7 +264,7 @@ The cell savings alone would take the block to about 146.4 mW, so the goal is me
 The 21.0 mW added at 1.5 mW an SRAM is fixed and does not change.
 
 The project's own power report (``make power-report``) takes a layout stage, simulates the workload on its netlist, and gives the power by unit and by class.
-Each change above is judged with it at placement before the layout is routed.
+The report was not ready when the change was made, so the change was judged with the sign-off power check on its first routed layout (run 7), and the report was run afterwards on releases 1.0 and 1.1, placed and routed (run 8).
 
 The change is a new RTL freeze, not an ECO of release 1.0, and keeps the outline of the first freeze (194.076 x 291.114 um).
 Release 1.0 stays buildable from its own commit.

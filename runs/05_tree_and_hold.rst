@@ -122,7 +122,10 @@ Build B had 28.6 ps of skew at SS, and the port buffer change moved it to 42.7 p
 We did not try to win it back, since every corner and mode passes with 12 ps to spare.
 
 Power at the default activity rose by 7%, although the cells fell by 14,000 and leakage stayed.
-We have not traced this; the longer scan wires on flip-flop outputs account for about 2 mW at most by their capacitance.
+The own power report later traced it (run 8).
+OpenSTA's default activity ignores the case analysis, so ``scan_en`` toggles and every flip-flop output takes half its activity from its scan input.
+The reorder by clock arrival changed every flip-flop's scan input and with it the propagated activity, which rose by about 11% on the same cells (other logic +8.2 mW, flip-flops +4.9 mW, repair buffers +3.0 mW, hold buffers -2.1 mW).
+With the scan inputs held at 0 and the default activity on flip-flop outputs, run 5 reads 136.64 mW against 137.25 mW for run 4, and on the workload 150.89 mW against 151.57 mW, so the rise was an artefact of the default activity.
 The workload power of the sign-off command is the figure that counts: 150.5 mW in the release run (run 6), against 151.2 mW in run 4.
 
 The own scripts on the final build: the clock tree check passed at SS, TT and FF in both modes, scan flush passed on all 16 chains with 0 wrong bits, the SLVT share and pin checks passed, the CI gate found 0 failures, and the routed netlist is equivalent to the RTL.
