@@ -140,6 +140,17 @@ The totals lie within 0.3% of the sign-off figures (150.52 and 119.85 mW).
 By unit, the Q, K and V macros with their launch registers fell from 33.9 to 24.9 mW a pipe, the bias gather from 6.3 to 2.7 mW a pipe, the normalizer from 1.4 to 0.7 mW a pipe and the bus spine from 3.7 to 1.4 mW, while the score unit (8.8 mW a pipe) and the P·V accumulator (15.7 mW a pipe) stayed as they were, since they work on nearly every cycle of the workload.
 The report took 20 minutes on release 1.1, 11 of them to build the gate-level simulation, at 4 threads.
 
+At placement there is no clock tree yet, so each clock gate drives its registers directly and the ports' clock nets are charged to no cell.
+On release 1.0 the placed layout read 134.32 mW against 150.89 mW routed, with no tree (12.56 mW routed), 5.7 mW less in the flip-flops and 1.9 mW more in the clock gates.
+A placed figure is therefore comparable only with another placed figure.
+At placement release 1.1 reads 105.58 mW against 134.32 mW for release 1.0, a saving of 28.7 mW, close to the 30.7 mW (own report) of the routed layouts.
+
+The open question of run 5 is answered by the same report in its default-activity mode.
+OpenSTA's stock default activity ignores the case analysis, so ``scan_en`` toggles and each flip-flop output takes half its activity from its scan input.
+Run 5 reordered the chains by clock arrival, which moved every flip-flop's propagated activity: on 67,027 logic cells of the same type in both runs the power rose by a median of about 11%.
+With the scan inputs held at 0 and the default activity on flip-flop outputs, run 5 reads 136.64 mW against 137.25 mW for run 4, and on the workload 150.89 mW against 151.57 mW.
+Run 4 was rebuilt from 29bce17 for this (16,581 hold cells, 38,707 um2 and +14.2 ps, as recorded), and measured with today's constraints and testbench.
+
 Own checks
 ----------
 
