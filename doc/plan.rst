@@ -381,7 +381,8 @@ A clock gate whose enable opens on extra cycles changes no output, so the testbe
 ``tb/gate_checks.sv`` binds checks into the pipe, the bus spine and the egress slot that tie every gate's enable to the access it serves, at every edge after reset in every run of the testbench.
 For an SRAM gate that is a read or write at the macro pins, for a bus gate a valid beat at its register's input, and for a normalizer gate the step of the round in the check's own model.
 Where the enable is the access signal itself (the SRAM gates and the west bus gates), the check can only restate it, and the rules that go further sit on the chip enable.
-``make gate-mutants`` sets each of the 27 gate enables to 1 and to 0 in a copy of the RTL, and takes the row reuse away in two ways, and every one must fail on a message of the checks.
+``make gate-mutants`` sets each of the 27 gate enables to 1 and to 0 in a copy of the RTL, takes the row reuse away in two ways, and inverts the held-row flag at both of its readers as the sign-off survivor does.
+Every one of these 57 mutants must fail on a message of the checks.
 The checks do not run in scan mode, before the first reset, or on the netlist.
 
 Our own scripts cover what the sign-off command does not measure: the four-state check after reset (``make xcheck``), the scan flush through all 16 chains (``make scan-flush``), insertion delay, skew and clock slew per mode and corner (``make check-clock-tree``), the SLVT share (``make check-vt``), pin sides, layers and level partners on the DEF and the LEF abstract (``make check-pins``, ``make check-abstract``), the floorplan and scan targets (``make check-floorplan``), the Liberty models against full timing (``make check-liberty``) and the four-instance array (``make check-array``).

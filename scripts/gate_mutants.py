@@ -20,12 +20,21 @@ GATE = re.compile(r"^\s*clock_gate\s+(\w+)\s*\(")
 ENABLE = re.compile(r"^(\s*\.enable\s*)\((.*)\)(\s*,?\s*)$")
 
 # The row reuse of the bias gather, taken away in two ways: a read on every
-# key, and a row load on every key.
+# key, and a row load on every key. The third is the sign-off check's
+# survivor, the held-row flag inverted at both of its readers. It takes
+# three edits, because the flag then loads on every edge.
 ROW_MUTANTS = [
-    ("bias_gather.read_every_key", "rtl/bias_gather.sv",
-     re.compile(r"^(\s*assign\s+read_next\s*=\s*).*;(\s*)$"), r"\1read_wanted;\2"),
-    ("bias_gather.load_every_key", "rtl/bias_gather.sv",
-     re.compile(r"^(\s*assign\s+row_load\s*=\s*).*;(\s*)$"), r"\1advance & read_valid;\2"),
+    ("bias_gather.read_every_key", "rtl/bias_gather.sv", [
+        (re.compile(r"^(\s*assign\s+read_next\s*=\s*).*;(\s*)$"), r"\1read_wanted;\2"),
+    ]),
+    ("bias_gather.load_every_key", "rtl/bias_gather.sv", [
+        (re.compile(r"^(\s*assign\s+row_load\s*=\s*).*;(\s*)$"), r"\1advance & read_valid;\2"),
+    ]),
+    ("bias_gather.row_held_inverted", "rtl/bias_gather.sv", [
+        (re.compile(r"^(\s*assign\s+read_next\s*=.*!\()row_held(\s*&.*;\s*)$"), r"\1!row_held\2"),
+        (re.compile(r"^(\s*end\s+else\s+)if\s*\(read_next\)\s*(begin\s*)$"), r"\1\2"),
+        (re.compile(r"^(\s*row_held\s*<=\s*)1'b1;(\s*)$"), r"\1!row_held | read_next;\2"),
+    ]),
 ]
 
 
@@ -57,16 +66,18 @@ def gate_mutant(path, name, value):
         raise PatternError(f"{path}: clock_gate {name} has {len(enables)} enable lines")
     index = enables[0]
     new = ENABLE.sub(lambda found: f"{found.group(1)}({value}){found.group(3)}", lines[index].rstrip("\n")) + "\n"
-    return index, lines, new
+    return lines, {index: new}
 
 
-def line_mutant(path, pattern, replacement):
+def line_mutant(path, edits):
     lines = open(os.path.join(ROOT, path)).read().splitlines(keepends=True)
-    found = [i for i, line in enumerate(lines) if pattern.match(line.rstrip("\n"))]
-    if len(found) != 1:
-        raise PatternError(f"{path}: pattern {pattern.pattern} found {len(found)} times")
-    index = found[0]
-    return index, lines, pattern.sub(replacement, lines[index].rstrip("\n")) + "\n"
+    changes = {}
+    for pattern, replacement in edits:
+        found = [i for i, line in enumerate(lines) if pattern.match(line.rstrip("\n"))]
+        if len(found) != 1:
+            raise PatternError(f"{path}: pattern {pattern.pattern} found {len(found)} times")
+        changes[found[0]] = pattern.sub(replacement, lines[found[0]].rstrip("\n")) + "\n"
+    return lines, changes
 
 
 def mutant_list(rtl_files, stuck_at_zero):
@@ -78,9 +89,9 @@ def mutant_list(rtl_files, stuck_at_zero):
         if stuck_at_zero:
             mutants.append({"name": f"{module}.{name}.stuck_0", "file": path, "required": False,
                             "make": lambda path=path, name=name: gate_mutant(path, name, "1'b0")})
-    for name, path, pattern, replacement in ROW_MUTANTS:
+    for name, path, edits in ROW_MUTANTS:
         mutants.append({"name": name, "file": path, "required": True,
-                        "make": lambda path=path, pattern=pattern, replacement=replacement: line_mutant(path, pattern, replacement)})
+                        "make": lambda path=path, edits=edits: line_mutant(path, edits)})
     return mutants
 
 
@@ -134,17 +145,18 @@ def run_mutant(mutant, settings):
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(os.path.join(folder, "rtl"))
     try:
-        index, lines, new = mutant["make"]()
+        lines, changes = mutant["make"]()
     except PatternError as error:
         return {"mutant": mutant, "error": str(error), "runs": []}
     for path in settings["rtl"]:
         shutil.copy(os.path.join(ROOT, path), os.path.join(folder, "rtl"))
-    mutated = lines[:index] + [new] + lines[index + 1:]
+    mutated = [changes.get(index, line) for index, line in enumerate(lines)]
     changed = sum(old != line for old, line in zip(lines, mutated))
-    if changed != 1 or len(mutated) != len(lines):
-        return {"mutant": mutant, "error": f"{changed} lines changed", "runs": []}
+    if changed != len(changes):
+        return {"mutant": mutant, "error": f"{changed} lines changed of {len(changes)}", "runs": []}
     open(os.path.join(folder, "rtl", os.path.basename(mutant["file"])), "w").write("".join(mutated))
-    change = f"{mutant['file']}:{index + 1}: {lines[index].strip()} -> {new.strip()}"
+    change = "\n           ".join(f"{mutant['file']}:{index + 1}: {lines[index].strip()} -> {changes[index].strip()}"
+                                  for index in sorted(changes))
     file_list = write_list(settings["list"], settings["rtl"], folder)
     runs = []
     for number, arguments in enumerate(settings["plusargs"]):
