@@ -370,8 +370,8 @@ None of them changes an output in the runs of the testbench, and each is answere
      - The mutant loads ``divisor`` at step 1 of every round, from ``hold_sum`` and ``divisor_top``. The hold registers change only with ``hold_valid``, which restarts round 0, and ``divisor_top`` loads only in round 0, so every extra load writes the value that is already there.
      - ``make formal``: miter under the stability part of the hold rule alone
    * - ``row_held`` inverted in pipe 1 (``rtl/bias_gather.sv``)
-     - The held-row flag decides only whether a read of the row that the macro output holds is skipped. Where the mutant reads a row again, the same word comes out, so no output changes and only the power saving is lost.
-     - ``make gate-checks``: the bias macro is never read at the row that its output holds with no table write or core reset between. A copy with every skip taken away passes the testbench and fails this check. A stale row after a table write does change results, and ``test=layer`` fails on a copy in which the flag's use in ``read_next`` is inverted. The sign-off mutant itself passes every run, and we have not rebuilt it in our own copies, so which of the two it is was not seen.
+     - The flag is inverted at both of its readers, the read skip and its own load. A core reset or table write leaves it reading as held, it then changes on every edge without a read, and a read clears it. Within a key row the macro is read on every key and returns the same word, so only the power saving is lost. It also skips a read that the design makes when the first read after a reset or table write falls on such a held edge at the row that ``held_row`` still names, and the row register then keeps an older word. No run of the testbench in Verilator from the sign-off start states showed a changed result.
+     - ``make gate-checks``: the bias macro is never read at the row that its output holds with no table write or core reset between. We rebuilt the drawn mutant in a copy of the RTL, in pipe 1 only. The testbench alone passes all 12 runs in Verilator from the sign-off start states, and with the checks bound in every run fails on "bias macro read at row 22, which its output already holds". ``make gate-mutants`` keeps the same inversion, in both pipes, as ``bias_gather.row_held_inverted``.
 
 The proofs cover functional mode and the cycles after the first reset, and the normalizer proofs take its clock gates as enables.
 Each has controls that must fail (a mutant that does change an output, or a rule taken away), and the chain of three rules for the ``select`` mutant is joined by hand.

@@ -109,3 +109,6 @@ The sign-off figures name other areas: ``cell_area_um2`` is the standard cells a
      - 0
      - 37,832, 67.6%
      - :doc:`08_release_1_1`
+
+Run 9 rebuilt the held-row survivor of the mutant check and made no layout, so it has no row in this table.
+Its record is "Run 9: the held-row mutant rebuilt".
