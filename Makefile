@@ -45,7 +45,7 @@ $(BUILD)/1_floorplan.odb: $(call stamp,$(NETLIST) $(setup_files) flow/floorplan.
 $(BUILD)/2_grid.odb: $(call stamp,$(BUILD)/1_floorplan.odb $(setup_files) flow/scan_swap.tcl flow/pdn.tcl flow/grid.tcl)
 	$(call run_stage,flow/grid.tcl)
 
-$(BUILD)/3_place.odb: $(call stamp,$(BUILD)/2_grid.odb $(setup_files) flow/place.tcl flow/scan_stitch.tcl)
+$(BUILD)/3_place.odb: $(call stamp,$(BUILD)/2_grid.odb $(setup_files) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_check.tcl)
 	$(call run_stage,flow/place.tcl)
 
 $(BUILD)/4_cts.odb: $(call stamp,$(BUILD)/3_place.odb $(setup_files) flow/cts.tcl)
@@ -57,7 +57,7 @@ $(BUILD)/5_route.odb: $(call stamp,$(BUILD)/4_cts.odb $(setup_files) flow/route.
 $(BUILD)/5_2_eco.odb: $(call stamp,$(BUILD)/5_route.odb $(setup_files) flow/eco.tcl)
 	$(call run_stage,flow/eco.tcl)
 
-$(BUILD)/6_final.odb: $(call stamp,$(BUILD)/5_2_eco.odb $(setup_files) flow/finish.tcl)
+$(BUILD)/6_final.odb: $(call stamp,$(BUILD)/5_2_eco.odb $(setup_files) flow/finish.tcl flow/spare_check.tcl)
 	$(call run_stage,flow/finish.tcl)
 
 # The GDS merge replaces each cell's abstract by its layout from the kit.

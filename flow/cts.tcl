@@ -243,7 +243,7 @@ set removed 1
 while {$removed > 0} {
   set removed 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
       continue
     }
     set output [[$inst findITerm Y] getNet]
@@ -271,6 +271,14 @@ repair_design -slew_margin 10
 repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
 detailed_placement
 check_placement -verbose
+
+# The spare flip-flops are kept from repair once the tree and the chain order
+# are built, since the tree builder can't take a sink that may not be touched.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 
 save_stage 4_cts
 

@@ -12,6 +12,8 @@ foreach vt [lsort -unique [concat $::env(VT_LIST) $::env(CLOCK_VT)]] {
 filler_placement $fillers
 global_connect
 check_placement -verbose
+source $::env(FLOW_DIR)/spare_check.tcl
+check_spares [string trim [exec cat $build/reports/3_place_spares.rpt]]
 
 # VIEWS
 save_stage 6_final

@@ -58,6 +58,9 @@ add_region spine_east [expr {$core_urx - $column_width}] $band_bottom $core_urx 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.65
 
+# SPARE CELLS
+source $::env(FLOW_DIR)/spares.tcl
+
 # SCAN CHAINS
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
@@ -69,6 +72,15 @@ repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# The plan bounds the distance from any logic cell to a spare group at 30 um,
+# and from any control register to a control group at 30 um.
+source $::env(FLOW_DIR)/spare_check.tcl
+check_spares $spare_count
+check_spare_reach 35.0 30.0
+set handle [open $build/reports/3_place_spares.rpt w]
+puts $handle $spare_count
+close $handle
 
 save_stage 3_place
 
