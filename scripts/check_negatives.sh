@@ -95,6 +95,16 @@ derive floorplan env FAULT_SOURCE="$build/3_place.odb" FAULT_DB="$out/turned_mac
 expect floorplan_orientation 'FAIL  \S+u_macro orientation R0 \(R180\)' -- \
   env CHECK_DB="$out/turned_macro.odb" $pnr -no_splash -no_init -exit scripts/check_floorplan.tcl
 
+# SPARE CELLS
+derive spares env FAULT_SOURCE="$build/3_place.odb" FAULT_DB="$out/untied_spare.odb" \
+  $pnr -no_splash -no_init -exit $cases/untie_spare.tcl
+expect spares 'SPARE fault: spare_\S+/A is not tied' 'SPARE fault: spare_\S+ has master NAND2x1_ASAP7_75t_L' -- \
+  env CHECK_DB="$out/untied_spare.odb" CHECK_SPARES="$(cat "$build/reports/3_place_spares.rpt")" \
+  $pnr -no_splash -no_init -exit scripts/check_spares.tcl
+expect spare_reach 'SPARES reach: logic cells [0-9.]+ um' 'spare reach over 10.0 um or 30.0 um' -- \
+  env CHECK_DB="$build/3_place.odb" CHECK_SPARES="$(cat "$build/reports/3_place_spares.rpt")" CHECK_REACH="10.0 30.0" \
+  $pnr -no_splash -no_init -exit scripts/check_spares.tcl
+
 # LIBERTY AGAINST FULL TIMING
 mkdir -p "$out/liberty"
 derive liberty_layout env CHECK_CORNER=SS CHECK_SIDE=layout CHECK_TABLE="$out/liberty/layout_SS.txt" \

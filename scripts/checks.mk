@@ -3,8 +3,8 @@ CHECK_DIR = $(BUILD)/checks
 CHECK_CORNERS = SS TT FF
 CHECK_MODES = func shift
 
-.PHONY: checks check-clock-tree check-vt check-pins scan-flush
-checks: check-clock-tree check-vt check-pins scan-flush
+.PHONY: checks check-clock-tree check-vt check-pins scan-flush check-spares
+checks: check-clock-tree check-vt check-pins scan-flush check-spares
 
 check-clock-tree: $(BUILD)/6_final.odb
 	@mkdir -p $(CHECK_DIR); status=0; \
@@ -21,6 +21,10 @@ check-vt: $(BUILD)/6_final.odb
 
 check-pins: $(BUILD)/6_final.def
 	$(PYTHON_EXE) scripts/check_pins.py $<
+
+# Every spare as placed, untouched by the later stages.
+check-spares: $(BUILD)/6_final.odb
+	CHECK_DB=$< CHECK_SPARES=$$(cat $(BUILD)/reports/3_place_spares.rpt) $(PNR) -no_splash -no_init -exit scripts/check_spares.tcl
 
 scan-flush: $(BUILD)/6_final.odb
 	SCAN_DIR=$(CHECK_DIR)/scan_flush $(PYTHON_EXE) scripts/scan_flush.py $(BUILD)/6_final.v
