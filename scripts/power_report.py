@@ -31,7 +31,7 @@ CLASS_LABELS = dict(zip(CLASSES, ["SRAM", "SRAM nets", "SRAM fixed", "flops", "t
                                   "logic"]))
 PIPE_UNITS = ["u_tap", "u_score", "u_bias", "u_softmax", "u_accum", "u_normalizer", "macros", "sequencer"]
 UNITS = ([f"g_pipe[{pipe}].{unit}" for pipe in (0, 1) for unit in PIPE_UNITS]
-         + ["u_spine", "u_egress", "u_regs, u_bridge", "reset synchronizers", "clock tree", "no unit"])
+         + ["u_spine", "u_egress", "u_regs, u_bridge", "reset synchronizers", "spare cells", "clock tree", "no unit"])
 
 
 def fail(message):
@@ -209,6 +209,8 @@ def named_unit(name):
         return "u_regs, u_bridge"
     if top in ("u_core_reset", "u_ctl_reset"):
         return "reset synchronizers"
+    if name.startswith("spare_"):
+        return "spare cells"
     return None
 
 
