@@ -143,3 +143,43 @@ The clock gating and power change of release 1.1 was reviewed in the same way, f
      - The plan did not say whether the change is an ECO of the frozen RTL or a new freeze, and a new synthesis sizes a new outline from its area.
      - The change is a new RTL freeze that keeps the first freeze's outline of 194.076 x 291.114 um. The floorplan takes the outline as frozen and only reports the utilization.
      - ``make check-floorplan``; sign-off ``goals`` (die area)
+
+Spare cells
+-----------
+
+The spare-cell plan of release 1.2 (the plan's Floorplan section, Spare cells) was reviewed in the same way, from the requirements and the plan, together with the error stop of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - medium
+     - The mix was short for a register bit. ``SDFHx1`` has only QN and no reset, so a bit needs a hold multiplexer, an inverter on the select, one on QN and the decode, and one bit took both inverters of a group. A two-bit field in one control group needed two multiplexers and three or four inverters against one AO22 and two inverters.
+     - The change kinds are counted cell by cell in the plan. Every group has four inverters, and a control group has two flip-flops and two AO22.
+     - ``make check-spares`` and the placement script (masters and ties); the release 1.3 ECO, which builds a two-bit register from the spares
+   * - C2
+     - medium
+     - The spread was given as a distance alone and not tied to the 714 ps cycle. A spare 32 um away adds up to about 64 um of wire behind a weak gate at SS.
+     - The plan states that a spare adds up to twice the reach in wire, and the release 1.3 ECO measures the cost at SS on its own paths.
+     - sign-off ``slack`` of release 1.3
+   * - C3
+     - medium
+     - One ``TIELOx1`` drove the 30 inputs of its group on a do-not-touch net, which the flow can't repair and the plan never checked against the fanout limit.
+     - Three ``TIELOx1`` per group take about ten inputs each. The plan says that an ECO lifts the do-not-touch mark on the cells that it uses.
+     - sign-off ``electrical`` limits of release 1.2
+   * - C4
+     - low
+     - The 75 um2 was given as 0.2% of the standard cells, but that was the share of the placement rows, and "logic cells" was not defined.
+     - The plan gives 85 um2 as 0.5% of the 17,776 um2 of standard cells, and defines the 82,371 logic cells as the synthesized cells without buffers, inverters, ties and macros.
+     - the plan's Spare cells section
+   * - C5
+     - low
+     - The cost named hold cells on shift links, which ordered chains don't need, and gave no figure for clock power.
+     - The plan names one shift link per flip-flop, and the release record gives the power of the spares from the power report.
+     - ``make power-report`` (unit ``spare cells``) in the release 1.2 record

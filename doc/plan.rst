@@ -296,6 +296,48 @@ The sign-off figures count other areas: ``cell_area_um2`` is the standard cells 
 - AXI4-Lite, ``irq``, clocks, resets and scan are on the north edge on M5, routed over pipe 0's macros, which block M1 to M4 only.
 - Channels between macros carry hard placement blockages, and the rows in them are cut so that no short row is left without a tap.
 
+Spare cells
+~~~~~~~~~~~
+
+A late functional change is cheapest as a metal-only ECO, which needs spare cells in the base layers from the start.
+We size the spares from the changes that this block is likely to need, counted cell by cell:
+
+- A register bit with its address decode and read path takes a flip-flop, a hold multiplexer with its synchronous reset (an AO22 or AOI22, a NOR2 and an inverter on the select), an inverter on the flip-flop's QN (``SDFHx1`` has no Q), a decode of 12 address bits for the write and again for the read (about five NAND3, NAND2 and NOR2 gates each), and an OR into the read data and the response (two or three gates). The decodes and the response logic are shared between the bits of one register.
+- A gate on a control path takes a NAND2, NOR2, AOI21 or OAI21, and often an inverter.
+- An inversion takes an inverter.
+- A hold or slew repair takes a delay cell or a buffer.
+
+Each group holds one of each for one such change, and two of the gates used most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells per group
+     - masters
+   * - 1 flip-flop (2 in a control group)
+     - ``SDFHx1`` LVT, the design's own scan flip-flop
+   * - 8 gates
+     - 2 ``NAND2xp5``, 2 ``NOR2xp33``, ``NAND3xp33``, ``AOI21xp5``, ``OAI21xp5``, ``AOI22xp5`` (LVT)
+   * - 1 multiplexer (2 in a control group)
+     - ``AO22x1`` LVT, which with a spare inverter on the select is a 2:1 multiplexer, since the kit has no multiplexer cell
+   * - 4 inverters, 1 buffer, 1 delay cell
+     - 4 ``INVx1``, ``BUFx2`` (LVT), ``HB1xp67`` (RVT)
+   * - 4 tie cells
+     - 3 ``TIELOx1``, which tie the group's 32 inputs about ten each, and a free ``TIEHIx1``
+
+Gates and buffers are LVT, so that a repair made of spares is as fast as the logic around it.
+
+- There are 48 ``clk`` groups at the points of a 24 x 21.6 um grid that lie off the macros and channel blockages, and 6 ``ctl_clk`` groups at the centres of the control registers' clusters after global placement. That is 1,092 cells with 60 flip-flops and 85 um2. It is 1.3% of the 82,371 synthesized logic cells (the cells without buffers, inverters, ties and macros) and 0.5% of the 17,776 um2 of standard cells.
+- The farthest logic cell lies 31.9 um (Manhattan) from the centre of the nearest group, and the farthest control register 23.9 um from the nearest control group, in the placement of the working build. The placement script fails above 35 um and 30 um. A spare reached over that distance adds up to about twice the distance in wire to a path. The ECO of release 1.3 measures what that costs at SS.
+- The bus spine columns hold no groups. A change there would be a bus change, which takes the abutted neighbours' budgets along.
+- The groups are placed after global placement, cell by cell on the free sites nearest to their point, which the script finds by querying the rows for fixed cells, hard blockages and the spine regions. They are fixed, so the legalizer moves the logic around them.
+- Every cell carries the prefix ``spare_``. Gate inputs and flip-flop data pins are tied to the group's ``TIELO`` cells, outputs are left open, and gates, ties and their nets are marked do-not-touch as placed, so no repair resizes, buffers or removes them. An ECO lifts the mark on the cells that it uses.
+- The flip-flops hang on their clock net from the start (``clk``, or ``ctl_clk`` in the control groups), so the tree builder puts them on leaves, and they join the scan chains by place like every other flip-flop. They are marked do-not-touch once the tree and the chain order are built, since the tree builder refuses a sink that may not be touched.
+
+A change that uses a spare flip-flop then touches neither the clock tree nor the chains. The tree and its balance stay as signed off, and the new bit is scanned at once.
+The cost is 60 more sinks (0.3% of the flip-flops), their clock power, and one shift link each, which the chain order keeps short.
+The power of the spares is given with the release figures.
+
 Power grid
 ----------
 
