@@ -78,6 +78,7 @@ check_placement -verbose
 source $::env(FLOW_DIR)/spare_check.tcl
 check_spares $spare_count
 check_spare_reach 35.0 30.0
+file mkdir $build/reports
 set handle [open $build/reports/3_place_spares.rpt w]
 puts $handle $spare_count
 close $handle
