@@ -318,12 +318,17 @@ Registers of pipe p exist for p < ``PIPES``.
      - RO
      - [0] idle, [1] busy, [2] full buffer waiting, [3] filling
      - pipe p state
+   * - 0x080
+     - ``ERROR_STOP``
+     - RW
+     - [p] for p < ``PIPES``
+     - stop pipe p after an error, see Error stop
 
 Reset values are 0, except ``INFO``.
 Unused bits read 0 and writes to them are ignored.
 
 A pipe is busy from the cycle its engine starts a window until the last P·V accumulate of that window.
-A pipe is idle when it is not busy and it is held or disabled, so that no window can start.
+A pipe is idle when it is not busy and it is held, disabled or stopped (see Error stop), so that no window can start.
 
 Write rules:
 
@@ -347,6 +352,60 @@ Clearing the enable stops the tap at once.
 The partial window and a full buffer that has not started are discarded, and the window being computed finishes and delivers its results.
 After the pipe is enabled again, the tap waits for Q index 0.
 Setting hold lets the window being computed finish and starts no other, while the tap goes on filling.
+
+Error stop
+----------
+
+Software can make a pipe stop after an error, so that the data that caused it is not followed by more windows before software has looked.
+Pipe p is stopped while ``ERROR_STOP`` [p] is 1 and any of its four ``ERROR`` bits [4p+3:4p] is 1.
+A stopped pipe starts no window.
+A window that has already started finishes, and its result beats leave as usual.
+The tap goes on taking beats, so both buffers can fill, and a further window then overruns under the usual rules.
+The stop ends when software clears the last error bit of the pipe or clears ``ERROR_STOP`` [p], and a full buffer then starts as it would after a hold is cleared.
+
+``ERROR_STOP`` is an ordinary RW register of the control domain.
+Bits [31:``PIPES``] read 0 and ignore writes, a write with ``WSTRB`` other than 1111 answers SLVERR and changes nothing, and the reset value is 0.
+Only the control reset clears it.
+It is read and written normally while the core domain is in reset.
+
+The stop is decided at each rising edge of ``clk`` from the values that ``ERROR`` and ``ERROR_STOP`` hold before that edge, in the same way as enable and hold.
+A register write takes effect at the rising edge of ``ctl_clk`` at which ``s_axi_bvalid`` rises, an error event sets its bit at the ``clk`` edge that ends the cycle of the event, and a clear takes effect at the ``clk`` edge at which the core takes the request.
+Where two requests meet, the outcome is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - error event in the cycle that ends with a window start (``ERROR_STOP`` [p] = 1, no other error)
+     - the window starts, since its start sees the bit still 0; the pipe is stopped from the next edge
+   * - error event in the cycle before that
+     - the bit is set at the edge before the start, so the window does not start and its buffer waits
+   * - W1C of the last error bit taking effect at edge s, a full buffer waiting
+     - no start at s; the window starts at edge s+1
+   * - W1C of the last error bit taking effect at edge s-1
+     - the window starts at edge s
+   * - W1C in the cycle of a new error event of the same pipe
+     - the event sets its bit again, so the pipe stays stopped
+   * - ``ERROR_STOP`` [p] written 1 at edge s, errors present, a start due at s
+     - the window starts at s; the pipe is stopped from s+1
+   * - ``ERROR_STOP`` [p] written 1 at edge s-1, errors present, a start due at s
+     - no start; the buffer waits
+   * - ``ERROR_STOP`` [p] written 0 at edge s, the pipe stopped, a full buffer waiting
+     - no start at s; the window starts at edge s+1
+   * - ``ERROR_STOP`` [p] written 0 at edge s-1
+     - the window starts at edge s
+   * - core reset alone during a stop
+     - ``ERROR`` is cleared, so the stop ends; the buffers are emptied and every tap waits for Q index 0, so no window starts before a new one has arrived in full; ``ERROR_STOP`` keeps its value and stops the pipe again at its next error
+   * - control reset alone during a stop
+     - ``ERROR_STOP`` and ``PIPE_CTRL`` are cleared, so the stop ends and the pipe is disabled, as for any control reset; ``ERROR`` keeps its bits
+   * - hold, disable and stop together
+     - each alone prevents a start; the order in which they are set or cleared is free
+
+A stopped pipe that is not busy reads idle in ``PIPE_STATUS`` and accepts ``SCORE_SCALE`` and ``BIAS_COMMIT``.
+Software usually changes the scale or a bias row after an error and before it lets the pipe go on, and a stopped pipe cannot start a window while that happens.
+Only a software request or a reset can end the stop.
+The slave serializes the requests, so none can end the stop while a ``SCORE_SCALE`` write or a bias commit is being decided, and after a reset of either side no window can start until a full window has arrived.
 
 Resets
 ------
