@@ -122,6 +122,7 @@ module cisticola_attn #(
   // CONTROL REGISTERS
   logic [PIPES-1:0]         cfg_enable;
   logic [PIPES-1:0]         cfg_hold;
+  logic [PIPES-1:0]         pipe_stopped;
   logic [PIPES-1:0][2:0]    cfg_head;
   logic [PIPES-1:0][15:0]   cfg_scale;
   logic [5:0]               bias_row;
@@ -162,6 +163,7 @@ module cisticola_attn #(
     .irq              (irq),
     .cfg_enable       (cfg_enable),
     .cfg_hold         (cfg_hold),
+    .pipe_stopped     (pipe_stopped),
     .cfg_head         (cfg_head),
     .cfg_scale        (cfg_scale),
     .bias_row         (bias_row),
@@ -226,7 +228,7 @@ module cisticola_attn #(
       .tok_index       (tap_index),
       .tok_data        (tap_data),
       .cfg_enable      (cfg_enable[p]),
-      .cfg_hold        (cfg_hold[p]),
+      .cfg_hold        (cfg_hold[p] | pipe_stopped[p]),
       .cfg_head        (cfg_head[p]),
       .cfg_scale       (cfg_scale[p]),
       .bias_we         (bias_we[p]),

@@ -26,6 +26,7 @@ module ctl_regs #(
 
   output logic [PIPES-1:0]         cfg_enable,
   output logic [PIPES-1:0]         cfg_hold,
+  output logic [PIPES-1:0]         pipe_stopped,
   output logic [PIPES-1:0][2:0]    cfg_head,
   output logic [PIPES-1:0][15:0]   cfg_scale,
   output logic [5:0]               bias_row,
@@ -51,6 +52,7 @@ module ctl_regs #(
   localparam logic [11:0] IRQ_ENABLE_ADDRESS = 12'h008;
   localparam logic [11:0] STATUS_ADDRESS = 12'h00C;
   localparam logic [11:0] COMMIT_ADDRESS = 12'h030;
+  localparam logic [11:0] ERROR_STOP_ADDRESS = 12'h080;
 
   localparam logic [31:0] INFO_VALUE = {16'h4341, 12'd0, 4'(PIPES)};
   localparam int LAST_BIAS_ROW = 44;
@@ -58,12 +60,14 @@ module ctl_regs #(
   // REGISTERS
   logic [7:0]   irq_enable;
   logic [239:0] bias_stage;
+  logic [PIPES-1:0] cfg_stop;
   logic [PIPES-1:0] idle;
 
   assign bias_data = bias_stage;
 
   for (genvar p = 0; p < PIPES; p++) begin : g_idle
-    assign idle[p] = !pipe_busy[p] & (cfg_hold[p] | !cfg_enable[p]);
+    assign pipe_stopped[p] = cfg_stop[p] & (|error[4*p +: 4]);
+    assign idle[p] = !pipe_busy[p] & (cfg_hold[p] | !cfg_enable[p] | pipe_stopped[p]);
   end
 
   // SLAVE STATE
@@ -132,6 +136,7 @@ module ctl_regs #(
   logic write_crosses;
   logic write_is_clear;
   logic write_irq_enable;
+  logic write_error_stop;
   logic [7:0] write_stage;
   logic [PIPES-1:0] write_control;
   logic [PIPES-1:0] write_head;
@@ -149,6 +154,7 @@ module ctl_regs #(
     write_crosses = 1'b0;
     write_is_clear = 1'b0;
     write_irq_enable = 1'b0;
+    write_error_stop = 1'b0;
     write_stage = '0;
     write_control = '0;
     write_head = '0;
@@ -173,6 +179,10 @@ module ctl_regs #(
       COMMIT_ADDRESS: begin
         write_legal = core_ready && write_data[5:0] <= 6'(LAST_BIAS_ROW) && commit_pipe_legal;
         write_crosses = 1'b1;
+      end
+      ERROR_STOP_ADDRESS: begin
+        write_legal = 1'b1;
+        write_error_stop = 1'b1;
       end
       default: begin
       end
@@ -219,11 +229,15 @@ module ctl_regs #(
       bias_stage <= '0;
       cfg_enable <= '0;
       cfg_hold <= '0;
+      cfg_stop <= '0;
       cfg_head <= '0;
       cfg_scale <= '0;
     end else if (write_now) begin
       if (write_irq_enable) begin
         irq_enable <= write_data[7:0];
+      end
+      if (write_error_stop) begin
+        cfg_stop <= write_data[PIPES-1:0];
       end
       for (int k = 0; k < 7; k++) begin
         if (write_stage[k]) begin
@@ -277,6 +291,10 @@ module ctl_regs #(
       STATUS_ADDRESS: begin
         read_legal = 1'b1;
         read_value = 32'(core_ready);
+      end
+      ERROR_STOP_ADDRESS: begin
+        read_legal = 1'b1;
+        read_value = 32'(cfg_stop);
       end
       COMMIT_ADDRESS: begin
         read_legal = core_ready;
