@@ -106,3 +106,31 @@ gate-checks:
 gate-mutants: gate-checks
 	SIM_COMMAND="$(GATE_SIM)" BENCH_LIST=$(GATE_DIR)/bench.f GATE_WORK=$(GATE_DIR)/mutants \
 	  python3 scripts/gate_mutants.py --stuck-at-zero --jobs $(THREADS)
+
+# ERROR STOP BENCH
+# The runs are those of the sign-off configuration's extra bench. The mutants
+# edit a copy of the RTL's stop logic, and each must fail a run.
+STOP_DIR ?= $(SIM_DIR)/error_stop
+STOP_TOP = error_stop_tb
+STOP_FILES = $(shell python3 -c 'import tomllib; print(" ".join(next(b for b in tomllib.load(open("signoff/cisticola_attn.toml", "rb"))["extra_bench"] if b["top"] == "$(STOP_TOP)")["files"]))')
+STOP_RUNS = $(shell python3 -c 'import tomllib; print(" ".join(next(b for b in tomllib.load(open("signoff/cisticola_attn.toml", "rb"))["extra_bench"] if b["top"] == "$(STOP_TOP)")["plusargs"]))')
+STOP_SIM ?= $(SIM) sim -f {files} --top $(STOP_TOP) --seed 1 --threads 1 --build-threads 1
+
+.PHONY: stop-bench stop-mutants
+
+stop-bench:
+	@mkdir -p $(STOP_DIR)
+	printf '%s\n' $(STOP_FILES) $(RTL_FILES) $(CELL_MODELS) > $(STOP_DIR)/bench.f
+	@failed=0; \
+	for arguments in $(STOP_RUNS); do \
+	  log=$(STOP_DIR)/$$(echo $$arguments | tr -c 'a-zA-Z0-9\n' _).log; \
+	  $(SIM) sim -f $(STOP_DIR)/bench.f --top $(STOP_TOP) --seed 1 $$arguments < /dev/null > $$log 2>&1; \
+	  status=$$?; \
+	  printf '%-28s %s (exit %d)\n' "$$arguments" "$$(tail -n 1 $$log)" $$status; \
+	  if [ $$status -ne 0 ] || ! tail -n 1 $$log | grep -qx 'BENCH PASS'; then failed=1; fi; \
+	done; \
+	exit $$failed
+
+stop-mutants: stop-bench
+	SIM_COMMAND="$(STOP_SIM)" BENCH_LIST=$(STOP_DIR)/bench.f STOP_WORK=$(STOP_DIR)/mutants \
+	  python3 scripts/stop_mutants.py --jobs $(THREADS)
