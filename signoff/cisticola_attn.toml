@@ -61,3 +61,9 @@ reason = "each reset enters a two-flop synchronizer on its own clock, which pass
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers only OKAY and SLVERR, so bit 0 of both responses is always 0"
+
+# BENCHES
+[[extra_bench]]
+top = "error_stop_tb"
+files = ["models/fakeram_256x128.sv", "models/fakeram7_64x256.sv", "tb/attn_bench_pkg.sv", "tb/error_stop_tb.sv"]
+plusargs = ["+test=regs", "+test=edges", "+test=stop", "+test=resets"]
