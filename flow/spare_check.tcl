@@ -1,7 +1,8 @@
 # SPARE CHECKS
 # Every spare keeps its master, its fixed place and its tie. Gates keep open
-# outputs, and each flip-flop stays on a clock net with its scan enable.
-proc check_spares {expected} {
+# outputs, and each flip-flop stays on a clock net with its scan enable. Spares
+# that an ECO has used are counted but not checked.
+proc check_spares {expected {used {}}} {
   set block [ord::get_db_block]
   set count 0
   set faults {}
@@ -11,6 +12,9 @@ proc check_spares {expected} {
     }
     incr count
     set name [$inst getName]
+    if {$name in $used} {
+      continue
+    }
     set master [[$inst getMaster] getName]
     if {[$inst getPlacementStatus] ne "FIRM"} {
       lappend faults "$name is [$inst getPlacementStatus], not fixed"

@@ -24,7 +24,8 @@ check-pins: $(BUILD)/6_final.def
 
 # Every spare as placed, untouched by the later stages.
 check-spares: $(BUILD)/6_final.odb
-	CHECK_DB=$< CHECK_SPARES=$$(cat $(BUILD)/reports/3_place_spares.rpt) $(PNR) -no_splash -no_init -exit scripts/check_spares.tcl
+	CHECK_DB=$< CHECK_SPARES=$$(cat $(BUILD)/reports/3_place_spares.rpt) CHECK_MAP=$(ECO_MAP) \
+	  $(PNR) -no_splash -no_init -exit scripts/check_spares.tcl
 
 scan-flush: $(BUILD)/6_final.odb
 	SCAN_DIR=$(CHECK_DIR)/scan_flush $(PYTHON_EXE) scripts/scan_flush.py $(BUILD)/6_final.v
