@@ -17,6 +17,10 @@ LAYOUT_HOOK ?= tools/layout_hook.tcl
 export DESIGN BUILD THREADS VT_LIST CLOCK_VT PLATFORM_DIR SDC_FILES NETLIST LAYOUT_HOOK
 export FLOW_DIR = flow
 
+# Release 1.3 is a metal-only ECO of release 1.2. With ECO_BASE empty the
+# whole flow runs from the RTL.
+ECO_BASE ?= 6ae82b85d12e9aa00c68455f5bd1f2031ce8d11b
+
 STAMPS = $(BUILD)/stamps
 stamp = $(addprefix $(STAMPS)/,$(addsuffix .md5,$(1)))
 
@@ -39,6 +43,7 @@ define run_stage
 	$(PNR) -no_splash -no_init -threads $(THREADS) -exit $(1) 2>&1 | tee $(BUILD)/logs/$(notdir $(basename $(1))).log
 endef
 
+ifeq ($(ECO_BASE),)
 $(BUILD)/1_floorplan.odb: $(call stamp,$(NETLIST) $(setup_files) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl)
 	$(call run_stage,flow/floorplan.tcl)
 
@@ -59,6 +64,50 @@ $(BUILD)/5_2_eco.odb: $(call stamp,$(BUILD)/5_route.odb $(setup_files) flow/eco.
 
 $(BUILD)/6_final.odb: $(call stamp,$(BUILD)/5_2_eco.odb $(setup_files) flow/finish.tcl flow/spare_check.tcl)
 	$(call run_stage,flow/finish.tcl)
+
+else
+# METAL-ONLY ECO
+# The layout is release 1.2's, rebuilt from its commit in a folder of its own,
+# with the error stop patched into its spare cells. The stages up to placement
+# are that release's, and the own checks read them from there.
+ECO_BASE_DIR = $(BUILD)/base
+ECO_BASE_BUILD = $(ECO_BASE_DIR)/build/$(DESIGN)
+ECO_PATCH = flow/error_stop_patch.txt
+ECO_MAP = flow/error_stop_map.tsv
+
+$(ECO_BASE_BUILD)/6_final.odb:
+	rm -rf $(ECO_BASE_DIR)
+	mkdir -p $(ECO_BASE_DIR)
+	git archive $(ECO_BASE) | tar -x -C $(ECO_BASE_DIR)
+	$(MAKE) -C $(ECO_BASE_DIR) --no-print-directory gds BUILD=build/$(DESIGN) NETLIST=build/$(DESIGN)/synth.v THREADS=$(THREADS)
+
+$(BUILD)/1_floorplan.odb $(BUILD)/3_place.odb $(BUILD)/3_place.def $(BUILD)/reports/3_place_spares.rpt &: $(ECO_BASE_BUILD)/6_final.odb
+	mkdir -p $(BUILD)/reports
+	cp $(ECO_BASE_BUILD)/1_floorplan.odb $(ECO_BASE_BUILD)/3_place.odb $(ECO_BASE_BUILD)/3_place.def $(BUILD)/
+	cp $(ECO_BASE_BUILD)/reports/3_place_spares.rpt $(BUILD)/reports/
+
+$(BUILD)/6_final.odb: $(BUILD)/reports/3_place_spares.rpt \
+  $(call stamp,$(ECO_BASE_BUILD)/6_final.odb $(setup_files) flow/error_stop_eco.tcl flow/spare_check.tcl $(ECO_MAP))
+	@mkdir -p $(BUILD)/logs
+	ECO_START=$(ECO_BASE_BUILD)/6_final.odb ECO_MAP=$(ECO_MAP) ECO_SPARES=$$(cat $(BUILD)/reports/3_place_spares.rpt) \
+	  $(PNR) -no_splash -no_init -threads $(THREADS) -exit flow/error_stop_eco.tcl 2>&1 | tee $(BUILD)/logs/error_stop_eco.log
+
+# The map is generated from the patch and the start layout, and committed.
+# check-eco-map makes it again and compares.
+.PHONY: eco-map check-eco-map
+eco-map: $(ECO_BASE_BUILD)/6_final.odb
+	python3 scripts/eco_map.py $(ECO_PATCH) $(ECO_BASE_BUILD)/6_final.def $(ECO_MAP)
+
+check-eco-map: $(ECO_BASE_BUILD)/6_final.odb
+	python3 scripts/eco_map.py $(ECO_PATCH) $(ECO_BASE_BUILD)/6_final.def $(BUILD)/error_stop_map.tsv
+	diff $(ECO_MAP) $(BUILD)/error_stop_map.tsv
+
+# The masks that the change needs: the GDS of release 1.2 against this one,
+# layer by layer.
+.PHONY: mask-list
+mask-list: $(BUILD)/6_final.gds $(ECO_BASE_BUILD)/6_final.odb
+	$(PYTHON_EXE) scripts/mask_diff.py $(ECO_BASE_BUILD)/6_final.gds $(BUILD)/6_final.gds | tee $(BUILD)/reports/mask_list.txt
+endif
 
 # The GDS merge replaces each cell's abstract by its layout from the kit.
 $(BUILD)/6_final.gds: $(call stamp,$(BUILD)/6_final.odb flow/merge_gds.py)
@@ -120,13 +169,19 @@ ci-function:
 ci-gates:
 	$(MAKE) --no-print-directory gate-mutants SIM_DIR=$(CI_BUILD)/sim
 
+# The flow step builds to the routed layout before fill, or in an ECO to the
+# patched layout.
+CI_STAGE = $(if $(ECO_BASE),6_final,5_2_eco)
+CI_DRC = $(if $(ECO_BASE),error_stop_drc,5_2_eco_drc)
+
 ci-flow:
-	$(CI_MAKE) eco
+	$(CI_MAKE) $(CI_BUILD)/$(CI_STAGE).odb
 	$(CI_MAKE) ci-report
 	python3 scripts/ci_gate.py $(CI_BUILD)/reports/ci_gate.txt signoff/pending
 
-$(BUILD)/reports/ci_gate.txt $(BUILD)/5_2_eco.v &: $(BUILD)/5_2_eco.odb $(setup_files) flow/ci_report.tcl constraints/shift.sdc
-	$(call run_stage,flow/ci_report.tcl)
+$(BUILD)/reports/ci_gate.txt $(BUILD)/ci.v &: $(BUILD)/$(CI_STAGE).odb $(setup_files) flow/ci_report.tcl constraints/shift.sdc
+	@mkdir -p $(BUILD)/logs
+	CI_STAGE=$(CI_STAGE) CI_DRC=$(CI_DRC) $(PNR) -no_splash -no_init -threads $(THREADS) -exit flow/ci_report.tcl 2>&1 | tee $(BUILD)/logs/ci_report.log
 
 ci-report: $(BUILD)/reports/ci_gate.txt
 
@@ -141,7 +196,7 @@ ci-floorplan:
 
 # The clock tree's cells have a threshold of their own, so their libraries join the check.
 ci-equivalence:
-	$(CI_MAKE) equiv EQ_NETLIST=$(CI_BUILD)/5_2_eco.v EQ_SCAN=1 VT_LIST="$(sort $(VT_LIST) $(CLOCK_VT))"
+	$(CI_MAKE) equiv EQ_NETLIST=$(CI_BUILD)/ci.v EQ_SCAN=1 VT_LIST="$(sort $(VT_LIST) $(CLOCK_VT))"
 include scripts/checks.mk
 
 # HAND-OFF VIEWS
@@ -251,11 +306,11 @@ formal:
 SIGNOFF_JOBS ?= 4
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) --no-print-directory gds views
+	$(MAKE) --no-print-directory synth gds views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --record || status=1; \
-	$(MAKE) --no-print-directory -k model-test xcheck gate-mutants check-floorplan checks check-abstract check-liberty check-array \
-	  check-negatives formal || status=1; \
+	$(MAKE) --no-print-directory -k model-test xcheck gate-mutants stop-mutants check-floorplan checks check-abstract check-liberty \
+	  check-array check-negatives formal $(if $(ECO_BASE),check-eco-map mask-list) || status=1; \
 	exit $$status
 
 # RELEASE

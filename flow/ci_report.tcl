@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
-read_db $build/5_2_eco.odb
+read_db $build/$::env(CI_STAGE).odb
 set block [ord::get_db_block]
 
 file mkdir $build/reports
@@ -18,7 +18,7 @@ set unmatched_pattern {not found|does nothing|matches nothing|is empty|no object
 # Extracted wires, as the flow's last step times them.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_2_eco.spef
+write_spef $build/ci.spef
 
 # CONSTRAINTS BY MODE
 # Each mode is read as sign-off reads it, without the flow's own overrides,
@@ -43,7 +43,7 @@ foreach mode $modes {
 foreach corner {slow fast} tag {SS FF} {
   define_scene shift_$corner -mode shift -liberty [cell_libraries $tag]
 }
-read_spef $build/5_2_eco.spef
+read_spef $build/ci.spef
 
 # UNCONSTRAINED ENDPOINTS
 # An endpoint that only an exception bounds (the reset inputs' max delay) is
@@ -203,7 +203,7 @@ record unrouted_nets $unrouted
 # ROUTER DRC
 # The DRC check after the routed repair writes one block per violation, each
 # opened by a line "violation type: NAME", and an empty file when none is left.
-set drc_file $build/reports/5_2_eco_drc.rpt
+set drc_file $build/reports/$::env(CI_DRC).rpt
 if {[file exists $drc_file]} {
   set handle [open $drc_file]
   set drc_text [read $handle]
@@ -216,7 +216,7 @@ if {[file exists $drc_file]} {
 }
 
 # ROUTED NETLIST
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_* FILLER*} $build/5_2_eco.v
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_* FILLER*} $build/ci.v
 
 # SLACK
 foreach mode $modes {
