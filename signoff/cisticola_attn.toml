@@ -67,3 +67,14 @@ reason = "the slave answers only OKAY and SLVERR, so bit 0 of both responses is 
 top = "error_stop_tb"
 files = ["models/fakeram_256x128.sv", "models/fakeram7_64x256.sv", "tb/attn_bench_pkg.sv", "tb/error_stop_tb.sv"]
 plusargs = ["+test=regs", "+test=edges", "+test=stop", "+test=resets"]
+
+# ECO
+# Release 1.3 starts from release 1.2's routed layout, rebuilt from its
+# commit. Eight cells of the patch are new, so the change is not metal-only:
+# placement is frozen and every start cell stays where it was.
+[frozen]
+start = "$build/base/build/cisticola_attn/6_final.def"
+keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
+except = ["FILLER_*"]
+reason = "the fill is taken out for the eight new cells and placed again after routing, so fill cells change names and places"
