@@ -71,10 +71,9 @@ plusargs = ["+test=regs", "+test=edges", "+test=stop", "+test=resets"]
 # ECO
 # Release 1.3 starts from release 1.2's routed layout, rebuilt from its
 # commit. Eight cells of the patch are new, so the change is not metal-only:
-# placement is frozen and every start cell stays where it was.
+# placement is frozen, and the supply layers above M7 must not change.
 [frozen]
 start = "$build/base/build/cisticola_attn/6_final.def"
 keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
-except = ["FILLER_*"]
-reason = "the fill is taken out for the eight new cells and placed again after routing, so fill cells change names and places"
+layers = ["M8", "M9", "V7", "V8"]
+reason = "release 1.3 patches the error stop into release 1.2's layout with its spares and eight new cells, and reroutes the nets that it touches on M1 to M7"
