@@ -147,7 +147,7 @@ The clock gating and power change of release 1.1 was reviewed in the same way, f
 Spare cells
 -----------
 
-The spare-cell plan of release 1.2 (the plan's Floorplan section, Spare cells) was reviewed in the same way, from the requirements and the plan, together with the error stop of release 1.3.
+The spare-cell plan of release 1.2 (the plan's Floorplan section, Spare cells) was reviewed in the same way, from the requirements and the plan, together with the error stop of release 1.3 (the interface note, Error stop).
 
 .. list-table::
    :header-rows: 1
@@ -183,3 +183,49 @@ The spare-cell plan of release 1.2 (the plan's Floorplan section, Spare cells) w
      - The cost named hold cells on shift links, which ordered chains don't need, and gave no figure for clock power.
      - The plan names one shift link per flip-flop, and the release record gives the power of the spares from the power report.
      - ``make power-report`` (unit ``spare cells``) in the release 1.2 record
+
+Error stop
+----------
+
+The error stop of release 1.3 was reviewed with the spare cells, from the requirements, the plan and the interface note.
+The ``ERROR_STOP`` testbench runs are named by their plusargs with the prefix ``stop:``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - medium
+     - With the stop set and no error, the last beat of a window carries a NaN. The note never said when the NaN bit is set against the buffer becoming full, so the window might or might not start.
+     - The note gives both edges: a beat taken at edge t sets its error at t+2, and its window starts at t+2 at the earliest, so a NaN in the last beat does not stop its own window and a NaN in an earlier beat does.
+     - ``stop:test=edges`` (NaN swept over 19 edges against a start)
+   * - S2
+     - medium
+     - A result overrun of a window's last query comes after the next window has started, so the stop holds back only the window after that, while the note promised that the data is not followed by more windows.
+     - The note says so. Holding the next start until the last beat has left was not taken, since it costs about 130 cycles a window whenever the stop is set.
+     - ``stop:test=stop`` (result overrun, pipe 1)
+   * - S3
+     - medium
+     - The outcomes were stated against internal edges, with no latency from the ports, so a testbench could not aim an event at the cycle of a start.
+     - The note gives the beat-to-error and last-beat-to-start latencies. The testbench measures the start against a hold release of the same run and the clear's edge between the write and its response.
+     - ``stop:test=edges``
+   * - S4
+     - low
+     - "Order free" for hold, disable and stop contradicted the rule that decides every other case, and a disable discards a waiting buffer where a hold or a stop keeps it.
+     - The row now decides from the values before each edge, and states the discard.
+     - ``stop:test=stop`` (four and six orders of hold, disable and stop)
+   * - S5
+     - low
+     - A control reset after the core has taken a clear of the last error bit finds the bits already cleared, while the row said that ``ERROR`` keeps its bits.
+     - The row excepts a clear that the core took, and a clear in flight is taken in full or not at all.
+     - ``stop:test=resets``; a reset during the clear handshake is not run
+   * - S6
+     - low
+     - The start rule in Computation and results left out the stop, and the edge rule for enable and hold was not stated.
+     - The start rule names the stop, and one edge rule covers enable, hold and stop.
+     - ``stop:test=edges``

@@ -231,7 +231,7 @@ The feeder paces the windows so that Q index 0 of a head's window n+2 arrives af
 Computation and results
 -----------------------
 
-The compute engine starts a full buffer when the pipe is enabled and not held.
+The compute engine starts a full buffer when the pipe is enabled, not held and not stopped (see Error stop).
 It copies ``SCORE_SCALE`` at that moment and uses the copy for the whole window.
 Full buffers are computed in the order in which they were filled.
 The engine computes query 0 to 127, each against key 0 to 127, one score per cycle.
@@ -368,8 +368,11 @@ Bits [31:``PIPES``] read 0 and ignore writes, a write with ``WSTRB`` other than 
 Only the control reset clears it.
 It is read and written normally while the core domain is in reset.
 
-The stop is decided at each rising edge of ``clk`` from the values that ``ERROR`` and ``ERROR_STOP`` hold before that edge, in the same way as enable and hold.
+A window start is decided at each rising edge of ``clk`` from the values that enable, hold, ``ERROR`` and ``ERROR_STOP`` hold before that edge.
 A register write takes effect at the rising edge of ``ctl_clk`` at which ``s_axi_bvalid`` rises, an error event sets its bit at the ``clk`` edge that ends the cycle of the event, and a clear takes effect at the ``clk`` edge at which the core takes the request.
+A beat taken by the west registers at edge t sets its token overrun, sequence or NaN error at edge t+2, and a window whose last beat is taken at edge t starts at edge t+2 at the earliest.
+A NaN in the last beat of a window therefore does not stop that window, and a NaN in any earlier beat does.
+A result overrun comes from a window that has already started, and the last query's beats are produced after the next window has started, so such an overrun stops the window after the next one.
 Where two requests meet, the outcome is:
 
 .. list-table::
@@ -398,9 +401,9 @@ Where two requests meet, the outcome is:
    * - core reset alone during a stop
      - ``ERROR`` is cleared, so the stop ends; the buffers are emptied and every tap waits for Q index 0, so no window starts before a new one has arrived in full; ``ERROR_STOP`` keeps its value and stops the pipe again at its next error
    * - control reset alone during a stop
-     - ``ERROR_STOP`` and ``PIPE_CTRL`` are cleared, so the stop ends and the pipe is disabled, as for any control reset; ``ERROR`` keeps its bits
+     - ``ERROR_STOP`` and ``PIPE_CTRL`` are cleared, so the stop ends and the pipe is disabled, as for any control reset; ``ERROR`` keeps its bits, except those of a clear that the core took before the control reset, and a clear in flight is either taken in full or not at all
    * - hold, disable and stop together
-     - each alone prevents a start; the order in which they are set or cleared is free
+     - each alone prevents a start, decided from the values before each edge as above; a disable also discards a full buffer that has not started, while a hold or a stop keeps it
 
 A stopped pipe that is not busy reads idle in ``PIPE_STATUS`` and accepts ``SCORE_SCALE`` and ``BIAS_COMMIT``.
 Software usually changes the scale or a bias row after an error and before it lets the pipe go on, and a stopped pipe cannot start a window while that happens.
