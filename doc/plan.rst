@@ -393,6 +393,25 @@ It drives the buses and the AXI4-Lite slave, compares every result beat with the
    * - ``test=workload``
      - both pipes and six other heads, window n+2 sent when window n's last beat leaves; prints ``FIGURE window_cycles``
 
+The error stop has a testbench of its own (``tb/error_stop_tb.sv``), written from the interface note and run by the sign-off command's coverage and mutant checks beside the main one.
+It sees the design through its ports only, so each edge that the note states is measured against a hold release or a window fill of the same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - contents
+   * - ``stop:test=regs``
+     - ``ERROR_STOP`` bits, unused bits, WSTRB, reset value, access while the core is in reset and in the first accepted cycle after each reset
+   * - ``stop:test=edges``
+     - stop writes, last-bit clears and NaN events swept edge by edge against a window start, each error bit and the other pipe's bits
+   * - ``stop:test=stop``
+     - the window already started finishing with correct results, both buffers filling and a token overrun while stopped, a result overrun, the idle rule with ``SCORE_SCALE`` and ``BIAS_COMMIT``, and hold, disable and stop in every order
+   * - ``stop:test=resets``
+     - a core reset alone and a control reset alone during a stop
+
+``make stop-mutants`` runs 32 hand-made mutants of the stop logic (decode, write enable and data, read path, reset, the stop term, each error bit, the pipe index, the idle term, the start gate, and a stop one edge late), and each must fail a run.
+
 Four mutants of the sign-off mutant check survive every run on the RTL of release 1.1.
 None of them changes an output in the runs of the testbench, and each is answered by a proof or by the gate checks below.
 
