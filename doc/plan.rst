@@ -404,9 +404,9 @@ It sees the design through its ports only, so each edge that the note states is 
    * - ``stop:test=regs``
      - ``ERROR_STOP`` bits, unused bits, WSTRB, reset value, access while the core is in reset and in the first accepted cycle after each reset
    * - ``stop:test=edges``
-     - stop writes, last-bit clears and NaN events swept edge by edge against a window start, each error bit and the other pipe's bits
+     - stop writes and last-bit clears swept edge by edge against a window start in both pipes, and NaN events against a start and against their clear in pipe 0
    * - ``stop:test=stop``
-     - the window already started finishing with correct results, both buffers filling and a token overrun while stopped, a result overrun, the idle rule with ``SCORE_SCALE`` and ``BIAS_COMMIT``, and hold, disable and stop in every order
+     - each tap error kind and the other pipe's errors, the window already started finishing with correct results, both buffers filling and a token overrun while stopped, a result overrun in pipe 1, the idle rule with ``SCORE_SCALE`` and ``BIAS_COMMIT`` busy and not busy, hold and stop in four orders and hold, disable and stop in six
    * - ``stop:test=resets``
      - a core reset alone and a control reset alone during a stop
 
