@@ -70,10 +70,10 @@ plusargs = ["+test=regs", "+test=edges", "+test=stop", "+test=resets"]
 
 # ECO
 # Release 1.3 starts from release 1.2's routed layout, rebuilt from its
-# commit. Eight cells of the patch are new, so the change is not metal-only:
-# placement is frozen, and the supply layers above M7 must not change.
+# commit, and changes metal and vias only. The layers that must not change
+# are those above M7, since the patch needs M1 to M7 and V1 to V6.
 [frozen]
 start = "$build/base/build/cisticola_attn/6_final.def"
-keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "M9", "V7", "V8"]
-reason = "release 1.3 patches the error stop into release 1.2's layout with its spares and eight new cells, and reroutes the nets that it touches on M1 to M7"
+reason = "release 1.3 patches the error stop into release 1.2's spare cells and reroutes the nets that it touches on M1 to M7"
