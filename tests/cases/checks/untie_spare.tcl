@@ -11,6 +11,8 @@ if {[llength $gates] < 2} {
   error "fewer than two spare NAND2 gates in $::env(FAULT_SOURCE)"
 }
 set untied [$block findInst [lindex $gates 0]]
+$untied setDoNotTouch 0
+[[$untied findITerm A] getNet] setDoNotTouch 0
 [$untied findITerm A] disconnect
 set resized [$block findInst [lindex $gates 1]]
 $resized setDoNotTouch 0
