@@ -1,6 +1,48 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 adds 1,092 spare cells to the base layers of release 1.1, for later changes in metal only (plan, section Floorplan, Spare cells).
+Its RTL, ports, pins, outline, timing budgets and integration notes are those of release 1.1, and the locked testbench passes on it as it stands.
+
+Source and sign-off of 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - commit
+     - 6ae82b8
+   * - RTL
+     - frozen at 153707a, as release 1.1
+   * - spare cells
+     - 54 groups, 1,092 cells with 60 flip-flops on clock leaves and in the scan chains, prefix ``spare_``
+   * - sign-off run
+     - ``make release`` in a clean checkout of 6ae82b8: SIGNOFF PASS, 28 checks passed; every own check passed but one bad-input case, whose fault script failed and was fixed in 41211bf (run 10)
+   * - workload power at TT
+     - 120.17 mW, against the goal of at most 135 mW (estimate)
+   * - views
+     - ``build/cisticola_attn/views`` of that run
+
+Views of 1.2
+~~~~~~~~~~~~
+
+Each view is listed with its size and SHA-256.
+
+.. include:: ../runs/release_views_1_2.rst
+
+Known limits of 1.2
+~~~~~~~~~~~~~~~~~~~
+
+The limits of release 1.1 hold. In addition:
+
+- The spares are spread for reach (31.9 um to any logic cell), and their gates are xp33 and xp5, so a change on a path with little slack may need several of them side by side, as the error stop of release 1.3 did.
+- The bus spine columns hold no spares.
+
 Release 1.1
 -----------
 
@@ -39,7 +81,7 @@ Views of 1.1
 
 Each view is listed with its size and SHA-256.
 
-.. include:: ../runs/release_views.rst
+.. include:: ../runs/release_views_1_1.rst
 
 Pending
 ~~~~~~~
@@ -55,7 +97,7 @@ Known limits of 1.1
 - The port budgets assume that the chip clocks the registers around the array at the block's mean clock arrival (integration notes, section Clocks).
 - The LEF abstract carries no antenna data, and the kit has no antenna rules.
 - The GDS holds the date on which it was written, so its checksum differs between rebuilds of one layout.
-- Four mutants of the sign-off check survive. The plan's verification section answers each, by a proof of ``make formal`` or by the clock gate checks of ``make gate-checks``; the held-row mutant of the bias gather was not rebuilt in our own copies.
+- Four mutants of the sign-off check survive. The plan's verification section answers each, by a proof of ``make formal`` or by the clock gate checks of ``make gate-checks``; the held-row mutant of the bias gather was not rebuilt in our own copies at the time (it was rebuilt after the release, run 9, and the gate checks catch it).
 
 Release 1.0
 -----------

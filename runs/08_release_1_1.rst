@@ -190,7 +190,7 @@ The own power report and its bad input were added after this commit (10db90b), s
 Views
 -----
 
-.. include:: release_views.rst
+.. include:: release_views_1_1.rst
 
 The GDS holds the date on which it was written, so its checksum differs between rebuilds of one layout.
 

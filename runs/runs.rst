@@ -109,6 +109,26 @@ The sign-off figures name other areas: ``cell_area_um2`` is the standard cells a
      - 0
      - 37,832, 67.6%
      - :doc:`08_release_1_1`
+   * - 10
+     - RTL 153707a, flow 6ae82b8 (1,092 spare cells), clean rebuild (``make release``)
+     - GDS, SIGNOFF PASS, own checks pass but one bad input (fault script, fixed in 41211bf)
+     - +13.0 (sign-off +19.4)
+     - 0
+     - +6.1 (sign-off +3.7)
+     - 0
+     - 0
+     - 37,914, 68%
+     - :doc:`10_release_1_2`
+   * - 11
+     - RTL 11012dd (``ERROR_STOP``), ECO of run 10's layout on spares, 14 patches
+     - GDS (ECO)
+     - +7.3 (patch 14; patches 1 to 11 and 13 -164.6 to -11.9)
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 37,914, 68%
+     - :doc:`11_error_stop_eco`
 
 Run 9 rebuilt the held-row survivor of the mutant check and made no layout, so it has no row in this table.
 Its record is "Run 9: the held-row mutant rebuilt".
