@@ -1,6 +1,51 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 adds the error stop (``ERROR_STOP`` at 0x080, interface note, section Error stop) to release 1.2 as a metal-only ECO.
+The base layers are release 1.2's, so the chip changes only the 13 masks M1 to M7 and V1 to V6.
+Its ports, pins, outline, timing budgets and integration notes are those of release 1.2, and the locked testbench passes on it as it stands.
+
+Source and sign-off of 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - commit
+     - 41211bf
+   * - RTL
+     - frozen at 11012dd (RTL freeze 1.3)
+   * - start layout
+     - release 1.2 (6ae82b8), rebuilt from its commit in the release run
+   * - ECO
+     - 53 spare gates and 2 spare flip-flops rewired, no cell added, moved or resized (``flow/error_stop_map.tsv``, run 11)
+   * - masks to change
+     - M1, M2, M3, M4, M5, M6, M7, V1, V2, V3, V4, V5, V6 (``make mask-list``)
+   * - sign-off run
+     - ``make release`` in a clean checkout of 41211bf: SIGNOFF PASS, 29 checks passed with ``frozen`` on the base layers, and every own check passed (run 12)
+   * - workload power at TT
+     - 120.18 mW, against the goal of at most 135 mW (estimate)
+
+Views of 1.3
+~~~~~~~~~~~~
+
+Each view is listed with its size and SHA-256.
+
+.. include:: ../runs/release_views_1_3.rst
+
+Known limits of 1.3
+~~~~~~~~~~~~~~~~~~~
+
+The limits of release 1.2 hold. In addition:
+
+- CI's own equivalence step on the ECO netlist is inconclusive, while the sign-off ``equiv`` and ``rtl`` checks pass (run 12).
+- The error stop testbench observes the ports only, and measures the start edges against hold releases of the same run; a reset during the clear handshake and both resets together during a stop are not run.
+
 Release 1.2
 -----------
 

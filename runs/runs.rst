@@ -129,6 +129,16 @@ The sign-off figures name other areas: ``cell_area_um2`` is the standard cells a
      - 0
      - 37,914, 68%
      - :doc:`11_error_stop_eco`
+   * - 12
+     - RTL 11012dd, ECO 41211bf on release 1.2 rebuilt from 6ae82b8, clean rebuild (``make release``)
+     - GDS, SIGNOFF PASS, own checks pass
+     - +7.3 (sign-off +17.8)
+     - 0
+     - +6.0 (sign-off +3.7)
+     - 0
+     - 0
+     - 37,914, 68%
+     - :doc:`12_release_1_3`
 
 Run 9 rebuilt the held-row survivor of the mutant check and made no layout, so it has no row in this table.
 Its record is "Run 9: the held-row mutant rebuilt".
