@@ -51,5 +51,5 @@ Views
 Not checked or open
 -------------------
 
-- CI (``.ci/run``) on ac418d1 failed its equivalence step: the team's equivalence tool, run by CI on the ECO layout's netlist against the RTL, ended INCONCLUSIVE after 717 s ("no relation between the registers was found") and named the east result registers as suspects. The sign-off ``equiv`` and ``rtl`` checks pass on the same layout. The cause is not yet known, so the CI step stays failed and open.
+- CI (``.ci/run``) on ac418d1 failed its equivalence step: the team's equivalence tool, run by CI on the ECO layout's netlist against the RTL, ended INCONCLUSIVE after 717 s ("no relation between the registers was found") and named the east result registers as suspects. The sign-off ``equiv`` and ``rtl`` checks pass on the same layout. The cause is not yet known, so the CI step stays failed and open. The same step on release 1.2's final netlist (the spares in, no ECO) ended EQUIVALENT in 25 s, so the ECO netlist, whose two new registers are spare flip-flops under spare names, is what the tool could not pair; that cause is not confirmed.
 - The SRAM views are typical only, so power, IR drop, the array and every slack into or out of a macro are estimates.
