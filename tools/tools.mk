@@ -49,6 +49,9 @@ EQ_INPUTS = $(EQ_DIR)/inputs
 EQ_LIBS = $(foreach vt,$(VT_LIST),$(foreach group,SEQ_$(vt)VT_SS_nldm_220123.lib INVBUF_$(vt)VT_SS_nldm_220122.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz AO_$(vt)VT_SS_nldm_211120.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))) \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
 EQ_REMOVED = $(if $(filter 1,$(EQ_SCAN)),--remove-port scan_out)
+# With EQ_ECO_MAP set (a netlist after the error stop ECO), the ECO's spare flip-flops take their RTL
+# register names in the checker's copy of the netlist, as tools/eqcheck/registers.tsv explains.
+EQ_ECO_MAP ?=
 
 equiv: $(NETLIST) $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
@@ -56,6 +59,7 @@ equiv: $(NETLIST) $(EQ_NETLIST)
 	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBS)) $(EQ_REMOVED) \
 	  --findings $(EQ_INPUTS)/ref.findings -o $(EQ_INPUTS)/ref.v $(abspath $(SYN_RTL)) 2>&1 | tee $(EQ_DIR)/ref.log
 	$(if $(filter 1,$(EQ_SCAN)),python3 tools/eqcheck/drop_port.py $(EQ_NETLIST) $(EQ_INPUTS)/synth.v $(TOP) scan_out,cp $(EQ_NETLIST) $(EQ_INPUTS)/synth.v)
+	$(if $(EQ_ECO_MAP),python3 tools/eqcheck/rename_registers.py $(EQ_INPUTS)/synth.v $(EQ_ECO_MAP) tools/eqcheck/registers.tsv $(EQ_INPUTS)/renamed.v && mv $(EQ_INPUTS)/renamed.v $(EQ_INPUTS)/synth.v)
 	cp -r $(SYN_DIR)/stages $(EQ_INPUTS)/stages
 	sed -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))|" tools/eqcheck/job.yaml > $(EQ_DIR)/job.yaml
 	$(if $(filter 1,$(EQ_SCAN)),echo 'constants: {scan_en: 0}' >> $(EQ_DIR)/job.yaml)
