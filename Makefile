@@ -194,9 +194,10 @@ ci-early:
 ci-floorplan:
 	$(CI_MAKE) check-floorplan
 
-# The clock tree's cells have a threshold of their own, so their libraries join the check.
+# The clock tree's cells have a threshold of their own, so their libraries join the check. After the
+# ECO, the spare flip-flops that hold ERROR_STOP take their RTL names in the check's copy of the netlist.
 ci-equivalence:
-	$(CI_MAKE) equiv EQ_NETLIST=$(CI_BUILD)/ci.v EQ_SCAN=1 VT_LIST="$(sort $(VT_LIST) $(CLOCK_VT))"
+	$(CI_MAKE) equiv EQ_NETLIST=$(CI_BUILD)/ci.v EQ_SCAN=1 VT_LIST="$(sort $(VT_LIST) $(CLOCK_VT))" $(if $(ECO_BASE),EQ_ECO_MAP=$(ECO_MAP))
 include scripts/checks.mk
 
 # HAND-OFF VIEWS
