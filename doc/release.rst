@@ -43,7 +43,7 @@ Known limits of 1.3
 
 The limits of release 1.2 hold. In addition:
 
-- CI's own equivalence step on the ECO netlist is inconclusive, while the sign-off ``equiv`` and ``rtl`` checks pass (run 12).
+- CI's own equivalence step on the ECO netlist ended with no answer at 41211bf, while the sign-off ``equiv`` and ``rtl`` checks passed (run 12). From fc27c86 the step names the two spare flip-flops of ``ERROR_STOP`` as their RTL registers in its copy of the netlist and proves it equal (run 13); the released design is unchanged.
 - The error stop testbench observes the ports only, and measures the start edges against hold releases of the same run; a reset during the clear handshake and both resets together during a stop are not run.
 
 Release 1.2

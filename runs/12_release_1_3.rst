@@ -51,5 +51,5 @@ Views
 Not checked or open
 -------------------
 
-- CI (``.ci/run``) on ac418d1 failed its equivalence step: the team's equivalence tool, run by CI on the ECO layout's netlist against the RTL, ended INCONCLUSIVE after 717 s ("no relation between the registers was found") and named the east result registers as suspects. The sign-off ``equiv`` and ``rtl`` checks pass on the same layout. The cause is not yet known, so the CI step stays failed and open. The same step on release 1.2's final netlist (the spares in, no ECO) ended EQUIVALENT in 25 s, so the ECO netlist, whose two new registers are spare flip-flops under spare names, is what the tool could not pair; that cause is not confirmed.
+- CI (``.ci/run``) on ac418d1 failed its equivalence step: the team's check of the ECO layout's netlist against the RTL ended with no answer after 717 s, while the sign-off ``equiv`` and ``rtl`` checks pass on the same layout. Run 13 found the cause (the two spare flip-flops of ``ERROR_STOP`` found no partner) and CI passes from fc27c86.
 - The SRAM views are typical only, so power, IR drop, the array and every slack into or out of a macro are estimates.

@@ -142,3 +142,4 @@ The sign-off figures name other areas: ``cell_area_um2`` is the standard cells a
 
 Run 9 rebuilt the held-row survivor of the mutant check and made no layout, so it has no row in this table.
 Its record is "Run 9: the held-row mutant rebuilt".
+Run 13 made the CI equivalence step pass on the ECO netlist and made no new layout either; its record is "Run 13: CI's equivalence step on the ECO netlist".
