@@ -69,6 +69,8 @@ CI on fc27c86
     CI equivalence: 50 s
     CI PASS
 
+A second fresh clone, of 5035517 (this record and the README, no other change), passed as well in 25 minutes (function 913 s, gates 70, flow 248, early 223, floorplan 1, equivalence 54).
+
 The equivalence step renamed ``spare_control2_flop1`` and ``spare_control2_flop0`` to bits 0 and 1 of ``u_regs.cfg_stop`` and proved the ECO netlist equal to freeze 1.3 in 35 s (registers free, ``scan_en`` held at 0, glitch checks off as for every run of this step).
 
 Not checked or open
