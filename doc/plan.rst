@@ -356,11 +356,234 @@ Timing budgets
 
 - The port budgets count from the mean clock arrival at the registers, so the block's insertion delay cancels against the neighbour's. A bus input has 714 - 250 - 21 = 443 ps less the derate from its pin to the west register, and a bus output the same from the east register.
 - The minimum port delay is 0 ps, so every west input needs hold cells, and every SRAM input needs them at FF.
-- Hold cells are budgeted at 3,000. The routed block has 2,498, mostly at the SRAM inputs and the west inputs. The first estimate of about 5,400 (4,400 at the SRAM inputs, 1,000 at the west inputs) assumed the SRAMs clocked with their launching flip-flops. The layouts before the tree and repair changes spent 15,000 to 16,600, because the repair padded ends that already met the margin and the scan chains ran between leaves far apart in arrival.
+- Hold cells are budgeted at 3,000. Release 1.3 has 2,392, mostly at the SRAM inputs and the west inputs. They are release 1.2's (run 10), since the ECO of release 1.3 added no cell. Release 1.0 had 2,498. The first estimate of about 5,400 (4,400 at the SRAM inputs, 1,000 at the west inputs) assumed the SRAMs clocked with their launching flip-flops. The layouts before the tree and repair changes spent 15,000 to 16,600, because the repair padded ends that already met the margin and the scan chains ran between leaves far apart in arrival.
 - Both trees are built to one insertion delay, at most 380 ps. The ``ctl_clk`` tree is far smaller than the ``clk`` tree, so buffers ahead of its root bring its mean arrival to that of ``clk``.
 - The 5% derate on a 300 ps tree costs about 30 ps of every path, so the RTL stages are built for about 450 to 500 ps of logic.
 
 The design is one flat level, so no hierarchy has to be timed flat.
+
+Speed grade
+~~~~~~~~~~~
+
+The block has a second grade at 1.6 GHz: ``clk`` at 625 ps and ``ctl_clk`` at 1,250 ps, at SS, 0.63 V and 100 C.
+It keeps the outline, the pins and their order, so the chip takes either grade in the same place with no change to its floorplan or netlist.
+Every other requirement is that of the 1.4 GHz grade, the workload power goal aside, which is 154 mW at TT (the same energy per window as 135 mW at 1.4 GHz).
+The grade's settings stand in one file, ``grades/cisticola_attn_1g6.tcl``, which the constraints read ahead of ``constraints/func.sdc`` and every stage of the flow reads.
+The 1.4 GHz grade has no such file and keeps the periods of ``constraints/func.sdc``.
+
+The budget of one cycle, from the paths of release 1.3's final layout at SS (clock-to-output of the LVT ``SDFHx1``, which drives 1 to 14 loads, and its setup):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item (ps)
+     - register to register
+     - bus input
+     - bus output
+     - AXI4-Lite input
+     - AXI4-Lite output
+   * - period
+     - 625
+     - 625
+     - 625
+     - 1,250
+     - 1,250
+   * - setup uncertainty
+     - 21
+     - 21
+     - 21
+     - 21
+     - 21
+   * - outside budget
+     - 0
+     - 250
+     - 250
+     - 785
+     - 785
+   * - tree derate, less the common path
+     - about 20
+     - about 15
+     - about 15
+     - about 15
+     - about 15
+   * - setup of the capturing register
+     - 23
+     - 23
+     - 0
+     - 23
+     - 0
+   * - clock-to-output of the launching register
+     - 65 to 155, about 90
+     - 0
+     - 65 to 155, about 90
+     - 0
+     - 65 to 155, about 90
+   * - left for logic and wire
+     - about 470
+     - about 315
+     - about 250
+     - about 405
+     - about 340
+   * - the same at 1.4 GHz
+     - about 560
+     - about 405
+     - about 340
+     - about 585
+     - about 515
+
+The port paths count from the mean clock arrival, so only the derate on the register's side of the tree counts, and the common path gives no credit.
+The RTL stages were built for 450 to 500 ps of logic in LVT and RVT, so at 625 ps they need faster cells rather than shorter stages.
+
+We timed release 1.3's final layout (run 12) with this grade's constraints at SS in OpenSTA (``scripts/path_table.tcl``, which sorts the worst path into each end by where it starts and ends).
+The worst slack is -81.7 ps, and 4,049 ends miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage or interface
+     - worst slack (ps)
+     - ends that miss
+     - worst path
+     - to shed (ps)
+     - lever
+   * - score unit
+     - -73.2
+     - 1,076
+     - ``lane_shift`` to ``partial.held``, four RVT full adders of the carry-save tree
+     - 73
+     - VT
+   * - bias gather and select
+     - -56.0
+     - 39
+     - ``entry_select`` to ``s``, the select and the saturating add
+     - 56
+     - VT
+   * - running maximum
+     - -8.1
+     - 6
+     - ``ceiling`` to ``maximum``, the compare and load of the loop
+     - 8
+     - VT
+   * - exp2 and probability
+     - -57.1
+     - 23
+     - ``base`` to ``out_p``, the interpolation and shift
+     - 57
+     - VT
+   * - P·V accumulate
+     - -75.8
+     - 2,155
+     - ``fine`` to ``accumulator``, through a buffer with 30 loads and the carry of the add
+     - 76
+     - VT, sizing
+   * - normalizer
+     - -59.6
+     - 326
+     - ``divisor`` to ``engine.remainder``, the subtract of a divide step
+     - 60
+     - VT
+   * - pipe control
+     - -81.3
+     - 68
+     - ``u_bridge.error`` to the pipe's ``query`` load, through the error stop's spare cells
+     - 81
+     - placement (the stop logic is synthesized), VT
+   * - bus spine
+     - -10.7
+     - 6
+     - egress ``count`` to ``res_middle_beat``
+     - 11
+     - VT
+   * - bus ports
+     - +37.9 in, +113.9 out
+     - 0
+     - ``res_in_valid`` to the west gate's enable
+     - 0
+     - none
+   * - SRAM reads
+     - +18.4
+     - 0
+     - ``rd_out`` to a P·V lane's ``mantissa``
+     - 0
+     - none
+   * - SRAM writes
+     - +153.4
+     - 0
+     - ``u_bias.write_data`` to ``wd_in``
+     - 0
+     - none
+   * - slave, registers
+     - +43.0
+     - 0
+     - ``u_core_reset`` to ``u_bridge.error``
+     - 0
+     - none
+   * - slave, ports
+     - -43.6 out, +138.2 in
+     - 3
+     - ``u_regs.state`` to ``s_axi_awready``, a register output with 10 loads at 216 ps of slew
+     - 44
+     - sizing, VT
+   * - errors, ``clk`` to ``ctl_clk``
+     - -69.9
+     - 282
+     - ``u_bridge.error`` to ``u_regs.bias_stage``, through the error stop's spare cells
+     - 70
+     - placement, VT
+   * - errors, ``ctl_clk`` to ``clk``
+     - -60.4
+     - 35
+     - the spare flip-flop holding ``ERROR_STOP`` to the pipe's ``key`` load
+     - 60
+     - placement, VT
+
+The error stop paths are those of release 1.3's metal-only ECO, whose spare cells stand up to 35 um from the logic.
+The 1.6 GHz grade is built from the RTL whole, so synthesis maps the stop logic and placement puts it beside its registers.
+
+The same layout with the swap below, and nothing else changed, met every end at SS with 14,268 cells swapped, 15,466 SLVT cells of 112,996 (13.7%).
+That is why we plan no RTL change.
+
+VT plan
+^^^^^^^
+
+- Combinational cells, buffers and inverters of LVT or RVT on data paths may become SLVT.
+  An SLVT cell has the footprint and pins of its twins, so a swap moves no cell and no wire.
+- Flip-flops stay LVT, like the spare flip-flops, because a faster clock-to-output shortens every hold path that starts at it, and the 22,000 registers would leak more than the few that limit a path.
+- Clock gates, the clock tree (SLVT already), hold cells, tie cells, port buffers and spares are left out.
+- Every SRAM input is launched from a flip-flop with no logic in between, so there is nothing to swap on the SRAM write side. The logic behind the SRAM outputs may swap like any data path.
+- The swap is a scripted stage (``flow/vt_swap.tcl``). In rounds, it takes the cells on the worst path into every end under a margin, the worst ends first, and stops when no end misses or the SLVT share reaches a cap.
+  It runs at placement ahead of setup repair, at global route ahead of hold repair, and on extracted parasitics in the routed ECO ahead of its hold repair.
+  The margins and the cap (20% in the flow, against the limit of 28%) are in the grade's file, and ``make check-vt`` measures the share on the final layout.
+- Leakage at TT: in the trial on release 1.3's layout, the standard cells' leakage went from 0.13 to 0.23 mW (OpenSTA, TT), against 1.8 mW for the macros.
+  The SLVT cells also switch more charge. At OpenSTA's default activity, logic power rose by 8.8 mW (10%).
+  The workload power of release 1.3 (120.2 mW) scaled to 1.6 GHz is 137.3 mW, so we expect 140 to 146 mW against 154.
+- Hold at FF: the trial lowered the worst hold slack in the flow's session from 6.0 to 4.8 ps and left no end failing.
+  Hold repair runs after each swap, so the cost shows as hold cells, which stay within the budget of 3,000.
+
+What stays and what changes
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.6 GHz grade
+     - reason
+   * - RTL, outline, pins and pin order, macro places, channels, spine regions, power grid, spare cells, scan chains, clock tree recipe, hold margins
+     - as in release 1.3
+     - the trial met every end without them, and the pins and outline are the chip's
+   * - periods
+     - 625 and 1,250 ps, in the grade's file
+     - the grade
+   * - synthesis
+     - targets 625 ps, with the same cells (LVT flip-flops, LVT and RVT logic)
+     - synthesis sizes and structures the adders for the clock it is given
+   * - flow
+     - the whole flow from the RTL, with the threshold swap stage at placement, global route and the routed ECO
+     - release 1.3 is a metal-only ECO of release 1.2, which at 625 ps leaves the error stop in spares far from its logic
+   * - build folder, configuration, views
+     - ``build/cisticola_attn_1g6``, ``signoff/cisticola_attn_1g6.toml``, views in the grade's own folder under the same macro name
+     - the chip takes either grade as ``cisticola_attn``
 
 Verification
 ------------
