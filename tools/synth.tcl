@@ -43,9 +43,24 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs {rst_n ctl_rst_n}
 
-# The constraints source the sign-off helper, which is read from its own folder.
+# The constraints source the sign-off helper and a speed grade's settings, each read from its own folder. The
+# grade's file is read once alone to open its folder.
 set helper [expr {[info exists ::env(SIGNOFF_SDC_HELPER)] ? $::env(SIGNOFF_SDC_HELPER) : "/opt/signoff/sdc.tcl"}]
+set grade_file [expr {[info exists ::env(GRADE_FILE)] ? $::env(GRADE_FILE) : ""}]
+if {$grade_file ne ""} {
+    read_sdc -read_dir [file dirname [file normalize $grade_file]] $grade_file
+}
 read_sdc -read_dir [file dirname $helper] $::env(SYN_SDC)
+
+# A failing SDC line is only a warning, so the clock is checked against the grade.
+set core_period [get_property [get_clocks clk] period]
+if {$grade_file ne ""} {
+    source $grade_file
+    if {abs($core_period - $::grade_core_period) > 0.001} {
+        error "clk has a period of $core_period ps, and the grade in $grade_file gives $::grade_core_period ps"
+    }
+}
+puts "clk period $core_period ps"
 
 # Port budgets count from the mean clock arrival at the registers, so the estimate puts no tree depth on them.
 # Register paths get 5% beyond the sign-off derate, as room for what placement and routing lose.

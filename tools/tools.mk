@@ -27,7 +27,7 @@ space := $(empty) $(empty)
 # while the sources are being edited.
 SYN_RTL = $(addprefix $(SYN_DIR)/rtl/,$(notdir $(RTL_FILES)))
 
-$(NETLIST): tools/synth.tcl $(RTL_FILES) $(SYN_SDC) constraints/common.sdc
+$(NETLIST): tools/synth.tcl $(RTL_FILES) $(SYN_SDC) constraints/common.sdc $(GRADE_FILE)
 	rm -rf $(SYN_DIR)/rtl
 	mkdir -p $(SYN_DIR)/rtl
 	cp $(RTL_FILES) $(SYN_DIR)/rtl/
