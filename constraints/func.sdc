@@ -1,8 +1,17 @@
+# SPEED GRADE
+# GRADE_FILE names a speed grade's settings, which give the two periods in ps. Without it they are those of
+# the 1.4 GHz grade.
+if {[info exists ::env(GRADE_FILE)] && $::env(GRADE_FILE) ne ""} {
+    source $::env(GRADE_FILE)
+}
+set core_period [expr {[info exists ::grade_core_period] ? $::grade_core_period : 714}]
+set control_period [expr {[info exists ::grade_control_period] ? $::grade_control_period : 1428}]
+
 # CLOCKS
-create_clock -name clk -period 714 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 
 # ctl_clk is clk divided by two outside the block, with rising edges aligned, so both clocks are timed together.
-create_clock -name ctl_clk -period 1428 -waveform {0 714} [get_ports ctl_clk]
+create_clock -name ctl_clk -period $control_period -waveform [list 0 $core_period] [get_ports ctl_clk]
 
 set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -54,22 +63,22 @@ if {$scan_en_free} {
 }
 set core_scan_in [get_ports $core_scan_in]
 set core_scan_out [get_ports $core_scan_out]
-set_input_delay {*}$core -max [expr {0.2 * 714}] $core_scan_in
+set_input_delay {*}$core -max [expr {0.2 * $core_period}] $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max [expr {0.2 * 714}] $core_scan_out
+set_output_delay {*}$core -max [expr {0.2 * $core_period}] $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$control -max [expr {0.2 * 1428}] [get_ports {scan_in[15]}]
+set_input_delay {*}$control -max [expr {0.2 * $control_period}] [get_ports {scan_in[15]}]
 set_input_delay {*}$control -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$control -max [expr {0.2 * 1428}] [get_ports {scan_out[15]}]
+set_output_delay {*}$control -max [expr {0.2 * $control_period}] [get_ports {scan_out[15]}]
 set_output_delay {*}$control -min 0 [get_ports {scan_out[15]}]
 
 # RESETS
 # rst_n has no timing relation to clk and enters only the first flop of its synchronizer. The bound keeps the
 # wire within one clk period of the flop whatever the tree does, and hold is left out because a late or early
 # change costs at most one cycle of synchronizer delay.
-set_max_delay 714 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ctl_rst_n is bounded in the same way to one ctl_clk period, for the same reason.
-set_max_delay 1428 -ignore_clock_latency -from [get_ports ctl_rst_n]
+set_max_delay $control_period -ignore_clock_latency -from [get_ports ctl_rst_n]
 set_false_path -hold -from [get_ports ctl_rst_n]

@@ -1,16 +1,25 @@
+# SPEED GRADE
+# The periods are those of the grade that GRADE_FILE names, as in the block's
+# constraints, or those of the 1.4 GHz grade.
+if {[info exists ::env(GRADE_FILE)] && $::env(GRADE_FILE) ne ""} {
+  source $::env(GRADE_FILE)
+}
+set core_period [expr {[info exists ::grade_core_period] ? $::grade_core_period : 714}]
+set control_period [expr {[info exists ::grade_control_period] ? $::grade_control_period : 1428}]
+
 # CLOCKS
 # The top places nothing, so both clocks reach every instance's pin at once.
 # They are propagated, because an ideal clock would take each model's
 # insertion delay off its arcs and so shift the port budgets.
-create_clock -name clk -period 714 [get_ports clk]
-create_clock -name ctl_clk -period 1428 -waveform {0 714} [get_ports ctl_clk]
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name ctl_clk -period $control_period -waveform [list 0 $core_period] [get_ports ctl_clk]
 set_propagated_clock [all_clocks]
 
 # PORT CLOCKS
 # The block's budgets count from the mean clock arrival at its registers, so
 # the ports of the top are timed on virtual clocks that arrive that late.
-create_clock -name clk_ports -period 714
-create_clock -name ctl_clk_ports -period 1428 -waveform {0 714}
+create_clock -name clk_ports -period $core_period
+create_clock -name ctl_clk_ports -period $control_period -waveform [list 0 $core_period]
 set_clock_latency $::port_arrival(clk) [get_clocks clk_ports]
 set_clock_latency $::port_arrival(ctl_clk) [get_clocks ctl_clk_ports]
 set_clock_uncertainty -setup 21 [all_clocks]
@@ -55,19 +64,19 @@ for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_in "slice*_scan_in\[$chain\]"
   lappend core_scan_out "slice*_scan_out\[$chain\]"
 }
-set_input_delay -clock clk_ports -max [expr {0.2 * 714}] [get_ports $core_scan_in]
+set_input_delay -clock clk_ports -max [expr {0.2 * $core_period}] [get_ports $core_scan_in]
 set_input_delay -clock clk_ports -min 0 [get_ports $core_scan_in]
-set_output_delay -clock clk_ports -max [expr {0.2 * 714}] [get_ports $core_scan_out]
+set_output_delay -clock clk_ports -max [expr {0.2 * $core_period}] [get_ports $core_scan_out]
 set_output_delay -clock clk_ports -min 0 [get_ports $core_scan_out]
-set_input_delay -clock ctl_clk_ports -max [expr {0.2 * 1428}] [get_ports {slice*_scan_in[15]}]
+set_input_delay -clock ctl_clk_ports -max [expr {0.2 * $control_period}] [get_ports {slice*_scan_in[15]}]
 set_input_delay -clock ctl_clk_ports -min 0 [get_ports {slice*_scan_in[15]}]
-set_output_delay -clock ctl_clk_ports -max [expr {0.2 * 1428}] [get_ports {slice*_scan_out[15]}]
+set_output_delay -clock ctl_clk_ports -max [expr {0.2 * $control_period}] [get_ports {slice*_scan_out[15]}]
 set_output_delay -clock ctl_clk_ports -min 0 [get_ports {slice*_scan_out[15]}]
 
 # RESETS
 # Each reset enters only its synchronizers, so it keeps the block's bound of
 # one period of its clock and has no hold check.
-set_max_delay 714 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay 1428 -ignore_clock_latency -from [get_ports ctl_rst_n]
+set_max_delay $control_period -ignore_clock_latency -from [get_ports ctl_rst_n]
 set_false_path -hold -from [get_ports ctl_rst_n]

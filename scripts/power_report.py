@@ -13,7 +13,25 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 STAGES = ("3_place", "4_cts", "6_final")
 OPENROAD = os.environ.get("OPENROAD_EXE", "openroad")
 THREADS = "4"
-PERIOD_NS = 0.714
+
+
+def grade_periods():
+    """The clock periods in ps of the grade that GRADE_FILE names, or of the 1.4 GHz grade."""
+    periods = {"core": 714.0, "control": 1428.0}
+    grade_file = os.environ.get("GRADE_FILE", "")
+    if grade_file:
+        with open(os.path.join(ROOT, grade_file)) as handle:
+            text = handle.read()
+        for name in periods:
+            found = re.search(rf"^set ::grade_{name}_period ([0-9.]+)$", text, re.MULTILINE)
+            if not found:
+                sys.exit(f"power_report: FAIL  no {name} period in {grade_file}")
+            periods[name] = float(found.group(1))
+    return periods
+
+
+PERIODS_PS = grade_periods()
+PERIOD_NS = PERIODS_PS["core"] / 1000.0
 BENCH_FILES = [os.path.join(ROOT, "tb", name) for name in ("attn_bench_pkg.sv", "cisticola_attn_tb.sv")]
 SAIF_SCOPE = "TOP/tb/dut"
 UNANNOTATED_LIMIT = 0.01
@@ -724,7 +742,7 @@ def main():
                  if saif else "SRAM output nets not charged, default activity")
     times["total"] = time.time() - started
     report = [
-        f"power of {options.stage} in {build} at TT (0.70 V, 25 C), clk 714 ps, ctl_clk 1428 ps, in mW",
+        f"power of {options.stage} in {build} at TT (0.70 V, 25 C), clk {PERIODS_PS['core']:.0f} ps, ctl_clk {PERIODS_PS['control']:.0f} ps, in mW",
         f"activity: {activity}",
     ]
     report += [f"bench: {line}" for line in notes]
