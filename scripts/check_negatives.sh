@@ -152,5 +152,25 @@ cp "$views/$design.lef" "$out/release/"
 expect release_missing "FAIL  view $design.v is missing" -- \
   python3 scripts/release_record.py --output "$out/release/table.rst" "$out/release" "$design.lef" "$design.v"
 
+# PINS AGAINST RELEASE 1.3
+# The bad abstracts are compared with a table of the abstract that they are
+# made from, so that each one fails for its own fault alone.
+derive pins python3 tests/cases/pins/derive.py "$views/$design.lef" "$out/pins"
+derive pins_table python3 scripts/compare_pins.py table "$views/$design.lef" "$out/pins/table.tsv"
+pins=(python3 scripts/compare_pins.py compare "$out/pins/table.tsv")
+expect pins_moved 'DIFF  tok_in_valid: shape moved by \(\+0, \+0\.212\) um' 'DIFF  tok_in_valid: west edge position' \
+  'PINS DIFFER: 2 differences' -- "${pins[@]}" "$out/pins/moved_pin.lef"
+expect pins_layer 'DIFF  res_in_valid: layer M6 -> M4' 'PINS DIFFER: 1 differences' -- "${pins[@]}" "$out/pins/other_layer.lef"
+expect pins_swapped 'DIFF  res_out_half: PIN entry' 'DIFF  res_in_half: PIN entry' 'PINS DIFFER: 2 differences' -- \
+  "${pins[@]}" "$out/pins/swapped_pins.lef"
+expect pins_removed 'DIFF  res_out_valid: missing' 'PINS DIFFER: 1 differences' -- "${pins[@]}" "$out/pins/removed_pin.lef"
+expect pins_size 'DIFF  macro: SIZE [0-9.]+ [0-9.]+ -> ' 'PINS DIFFER' -- "${pins[@]}" "$out/pins/wide_die.lef"
+expect pins_statement 'PINS NOT COMPARED: .* unknown statement ANTENNAGATEAREA in PIN tok_in_head\[0\]' -- \
+  "${pins[@]}" "$out/pins/unknown_statement.lef"
+expect pins_none 'PINS NOT COMPARED: .* has no pins' -- "${pins[@]}" "$out/pins/no_pins.lef"
+expect pins_truncated 'PINS NOT COMPARED: .* file ends inside OBS' -- "${pins[@]}" "$out/pins/truncated.lef"
+expect pins_truncated_pin 'PINS NOT COMPARED: .* file ends inside PORT of PIN' -- "${pins[@]}" "$out/pins/truncated_pin.lef"
+expect pins_unreadable 'PINS NOT COMPARED: .* No such file' -- "${pins[@]}" "$out/pins/absent.lef"
+
 echo "check_negatives: $count cases, ${#missed[@]} did not fail as expected${missed[*]:+: ${missed[*]}}"
 [ ${#missed[@]} -eq 0 ]
