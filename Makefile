@@ -1,5 +1,12 @@
+# SPEED GRADES
+# GRADE names a grade's sign-off configuration and build folder. The 1.4 GHz
+# grade is cisticola_attn, and the 1.6 GHz grade cisticola_attn_1g6, whose
+# settings file grades/$(GRADE).tcl the constraints and every stage of the
+# flow read through GRADE_FILE. Both grades are the macro cisticola_attn.
+GRADE ?= cisticola_attn
+GRADE_FILE = $(wildcard grades/$(GRADE).tcl)
 DESIGN ?= cisticola_attn
-BUILD ?= build/$(DESIGN)
+BUILD ?= build/$(GRADE)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SDC_FILES ?= constraints/func.sdc
 SDC_SOURCES ?= constraints/common.sdc
@@ -14,12 +21,12 @@ include $(TOOLS_MK)
 
 CLOCK_VT ?= SL
 LAYOUT_HOOK ?= tools/layout_hook.tcl
-export DESIGN BUILD THREADS VT_LIST CLOCK_VT PLATFORM_DIR SDC_FILES NETLIST LAYOUT_HOOK
+export DESIGN BUILD THREADS VT_LIST CLOCK_VT PLATFORM_DIR SDC_FILES NETLIST LAYOUT_HOOK GRADE_FILE
 export FLOW_DIR = flow
 
-# Release 1.3 is a metal-only ECO of release 1.2. With ECO_BASE empty the
-# whole flow runs from the RTL.
-ECO_BASE ?= 6ae82b85d12e9aa00c68455f5bd1f2031ce8d11b
+# Release 1.3, the 1.4 GHz grade, is a metal-only ECO of release 1.2. With
+# ECO_BASE empty, as for the 1.6 GHz grade, the whole flow runs from the RTL.
+ECO_BASE ?= $(if $(GRADE_FILE),,6ae82b85d12e9aa00c68455f5bd1f2031ce8d11b)
 
 STAMPS = $(BUILD)/stamps
 stamp = $(addprefix $(STAMPS)/,$(addsuffix .md5,$(1)))
@@ -36,7 +43,7 @@ $(STAMPS)/%.md5: % FORCE
 	@md5sum $< | cmp -s - $@ || md5sum $< > $@
 
 # STAGES
-setup_files = flow/setup.tcl $(LAYOUT_HOOK) $(SDC_FILES) $(SDC_SOURCES)
+setup_files = flow/setup.tcl $(LAYOUT_HOOK) $(SDC_FILES) $(SDC_SOURCES) $(GRADE_FILE) flow/vt_swap.tcl
 
 define run_stage
 	@mkdir -p $(BUILD)/logs
@@ -139,7 +146,7 @@ clean:
 # Every step runs even where another has failed, so that one run shows all
 # faults, and the target fails at the end if any step did.
 CI_BUILD ?= build/ci/run
-CI_CONFIG = signoff/$(DESIGN).toml
+CI_CONFIG = signoff/$(GRADE).toml
 CI_CORES ?= $(THREADS)
 CI_STEPS = function gates flow early floorplan equivalence
 # The netlist path is exported, so each stage call names it with the build folder.
@@ -208,7 +215,7 @@ VIEW_MODES = func shift
 VIEW_HOOK ?= tools/views_hook.tcl
 STA ?= sta
 export VIEWS VIEW_HOOK
-view_inputs = $(call stamp,$(BUILD)/6_final.odb $(SDC_FILES) $(SDC_SOURCES))
+view_inputs = $(call stamp,$(BUILD)/6_final.odb $(SDC_FILES) $(SDC_SOURCES) $(GRADE_FILE))
 VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v $(foreach mode,$(VIEW_MODES),_$(mode).sdc) \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
 
@@ -243,6 +250,12 @@ views: $(VIEW_FILES)
 # VIEW CHECKS
 check-abstract: $(VIEWS)/$(DESIGN).lef
 	python3 scripts/check_pins.py $<
+
+# Every grade has release 1.3's pins: the same shapes, layers, places and order.
+PINS_TABLE ?= tests/cases/pins/release_1_3_pins.tsv
+.PHONY: check-pins-release
+check-pins-release: $(VIEWS)/$(DESIGN).lef
+	python3 scripts/compare_pins.py compare $(PINS_TABLE) $<
 
 # Each corner is timed twice in OpenSTA, as sign-off times: the routed netlist
 # with its parasitics, then the model alone, which is compared with the first.
@@ -309,9 +322,9 @@ signoff:
 	rm -rf $(BUILD)
 	$(MAKE) --no-print-directory synth gds views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --record || status=1; \
+	signoff run signoff/$(GRADE).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --record || status=1; \
 	$(MAKE) --no-print-directory -k model-test xcheck gate-mutants stop-mutants check-floorplan checks check-abstract check-liberty \
-	  check-array check-negatives formal $(if $(ECO_BASE),check-eco-map mask-list) || status=1; \
+	  check-array check-pins-release check-negatives formal $(if $(ECO_BASE),check-eco-map mask-list) || status=1; \
 	exit $$status
 
 # RELEASE
