@@ -10,6 +10,16 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # cells can sit on long wires.
 set eco_hold_margin 6
 define_process_corner -ext_model_index 0 X
+
+# THRESHOLD SWAP
+# A grade's last swap works on extracted wires, ahead of the hold repair.
+if {[info exists ::grade_swap_margin(eco)]} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/5_2_swap.spef
+  read_spef $build/5_2_swap.spef
+  grade_swap eco
+}
+
 repair_extracted $eco_hold_margin 10 {-bottom_routing_layer M2 -top_routing_layer M7} \
   [list -ext_model_file $platform/rcx_patterns.rules]
 check_antennas

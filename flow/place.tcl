@@ -56,7 +56,11 @@ add_region spine_east [expr {$core_urx - $column_width}] $band_bottom $core_urx 
   {^u_spine\.(tok|res)_east_}
 
 # GLOBAL PLACEMENT
+# Registers tied to the north ports can stand over pipe 0's macros after global
+# placement, so the cells are legalized before the spare groups take their
+# places from them.
 global_placement -timing_driven -density 0.65
+detailed_placement
 
 # SPARE CELLS
 source $::env(FLOW_DIR)/spares.tcl
@@ -68,6 +72,7 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 buffer_ports
 estimate_parasitics -placement
 repair_design
+grade_swap place
 repair_timing -setup
 detailed_placement
 optimize_mirroring

@@ -13,6 +13,7 @@ estimate_parasitics -global_routing
 read_constraints 1
 global_route -start_incremental
 repair_timing -setup
+grade_swap route
 repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
 # Hold buffers on long wires can break the slew limit at SS, so the
 # electrical repair runs again after them, and hold once more after that.

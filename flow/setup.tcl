@@ -6,6 +6,12 @@ set_thread_count $::env(THREADS)
 # The layout tool's own options and steps come from its hook.
 source $::env(LAYOUT_HOOK)
 
+# SPEED GRADE
+if {[info exists ::env(GRADE_FILE)] && $::env(GRADE_FILE) ne ""} {
+  source $::env(GRADE_FILE)
+}
+source $::env(FLOW_DIR)/vt_swap.tcl
+
 # Liberty file names differ by group and release, so build them per corner.
 # The clock tree has a threshold of its own (CLOCK_VT), whose cells serve the
 # tree alone.

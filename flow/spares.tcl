@@ -85,14 +85,15 @@ proc span_free {row xmin xmax} {
 }
 
 # The nearest free span of a cell's width to a point, searched outward row by
-# row and site by site within the search window.
+# row and site by site within the search window. A point can lie over a macro
+# after global placement, so the rows are searched as far as they go.
 proc find_site {x y width} {
   global rows row_height site_width first_row_y
   set centre_row [expr {int(($y - $first_row_y) / $row_height)}]
   set best {}
   set best_distance 0
   set window [ord::microns_to_dbu 12.0]
-  for {set offset 0} {$offset <= 100} {incr offset} {
+  for {set offset 0} {$offset <= [llength $rows]} {incr offset} {
     foreach index [list [expr {$centre_row - $offset}] [expr {$centre_row + $offset}]] {
       if {$index < 0 || $index >= [llength $rows]} {
         continue
@@ -243,8 +244,10 @@ for {set x [expr {[$core xMin] + $pitch_x / 2}]} {$x < [$core xMax]} {incr x $pi
 # The ctl_clk registers stand in a few clusters after global placement (the
 # AXI channel registers at the north edge of the band, the configuration
 # registers in the middle). Six control groups with ctl_clk flip-flops go to
-# the centres of six clusters, found by k-means that starts from registers far
-# apart, each the farthest from those taken before.
+# the centres of six clusters. Each register joins the nearest centre, and
+# each centre moves to the point that is nearest to the farthest register of
+# its cluster, since the plan bounds that distance. The first centres are
+# registers far apart, each the farthest from those taken before.
 set control_points {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]] && [string match u_regs.* [$inst getName]]} {
@@ -295,14 +298,15 @@ for {set round 0} {$round < 20} {incr round} {
       lappend moved [lindex $centres $k]
       continue
     }
-    set n [llength $members($k)]
-    set sum_x 0
-    set sum_y 0
+    set sums {}
+    set differences {}
     foreach point $members($k) {
-      incr sum_x [lindex $point 0]
-      incr sum_y [lindex $point 1]
+      lappend sums [expr {[lindex $point 0] + [lindex $point 1]}]
+      lappend differences [expr {[lindex $point 0] - [lindex $point 1]}]
     }
-    lappend moved [list [expr {$sum_x / $n}] [expr {$sum_y / $n}]]
+    set sum [expr {([tcl::mathfunc::min {*}$sums] + [tcl::mathfunc::max {*}$sums]) / 2}]
+    set difference [expr {([tcl::mathfunc::min {*}$differences] + [tcl::mathfunc::max {*}$differences]) / 2}]
+    lappend moved [list [expr {($sum + $difference) / 2}] [expr {($sum - $difference) / 2}]]
   }
   set centres $moved
 }

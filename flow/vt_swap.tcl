@@ -80,3 +80,12 @@ proc swap_threshold {margin cap rounds} {
     }
   }
 }
+
+# A grade sets the margin of each stage's swap and the cap. The 1.4 GHz grade
+# sets none, and its stages swap nothing.
+proc grade_swap {stage} {
+  if {![info exists ::grade_swap_margin($stage)]} {
+    return
+  }
+  swap_threshold $::grade_swap_margin($stage) $::grade_swap_cap 8
+}

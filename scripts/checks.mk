@@ -55,3 +55,13 @@ check-negatives: $(BUILD)/6_final.odb $(BUILD)/3_place.odb
 RELEASE_TABLE ?= $(VIEWS)/release_views.rst
 release-record:
 	python3 scripts/release_record.py --output $(RELEASE_TABLE) $(VIEWS) $(notdir $(VIEW_FILES))
+
+# PATH TABLE
+# The worst setup path of each stage and interface at SS on the final layout.
+.PHONY: path-table
+path-table: $(BUILD)/6_final.odb
+	@mkdir -p $(CHECK_DIR)
+	PATH_NETLIST=$(BUILD)/6_final.v PATH_SPEF=$(BUILD)/6_final.spef PATH_TABLE=$(CHECK_DIR)/path_table.txt \
+	  $(STA) -no_splash -threads $(THREADS) -exit scripts/path_table.tcl > $(CHECK_DIR)/path_table.log 2>&1 || \
+	  { tail -5 $(CHECK_DIR)/path_table.log; exit 1; }
+	@sed -n '1,/^$$/p' $(CHECK_DIR)/path_table.txt

@@ -7,7 +7,8 @@
 #
 # PATH_NETLIST  routed netlist (6_final.v)
 # PATH_SPEF     its parasitics at SS
-# PATH_GRADE    the grade's settings file, or empty for the 1.4 GHz grade
+# GRADE_FILE    the grade's settings file, as the constraints read it, or
+#               empty for the 1.4 GHz grade
 # PATH_TABLE    output: one row a group, then the worst path of each group
 set design cisticola_attn
 set nldm $::env(PLATFORM_DIR)/lib/NLDM
@@ -26,9 +27,6 @@ read_verilog $::env(PATH_NETLIST)
 link_design $design
 
 set ::clock_tree_built 1
-if {$::env(PATH_GRADE) ne ""} {
-  source $::env(PATH_GRADE)
-}
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(PATH_SPEF)
@@ -148,6 +146,14 @@ foreach group $order {
   puts $handle [format "%-30s %9.1f %9d %10.1f %8d  %s -> %s" $group $worst($group) $failing($group) \
     $total($group) $endpoints($group) $start $end]
 }
+# The whole block as the timer gives it, beside the sum of the rows.
+set all_failing 0
+foreach group $order {
+  incr all_failing $failing($group)
+}
+puts $handle [format "%-30s %9.1f %9d %10.1f %8d  timer: worst %.1f ps, total negative %.1f ps" "all rows" \
+  $worst([lindex $order 0]) $all_failing [tcl::mathop::+ {*}[lmap group $order {set total($group)}]] \
+  [llength $paths] [worst_slack -max] [total_negative_slack -max]]
 puts $handle ""
 foreach group $order {
   puts $handle "## $group"
