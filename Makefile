@@ -324,7 +324,7 @@ signoff:
 	status=0; \
 	signoff run signoff/$(GRADE).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --record || status=1; \
 	$(MAKE) --no-print-directory -k model-test xcheck gate-mutants stop-mutants check-floorplan checks check-abstract check-liberty \
-	  check-array check-pins-release check-negatives formal $(if $(ECO_BASE),check-eco-map mask-list) || status=1; \
+	  check-array check-pins-release path-table check-negatives formal $(if $(ECO_BASE),check-eco-map mask-list) || status=1; \
 	exit $$status
 
 # RELEASE
