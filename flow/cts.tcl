@@ -2,30 +2,6 @@ source $::env(FLOW_DIR)/setup.tcl
 load_stage 3_place
 set block [ord::get_db_block]
 
-# PORT BUFFERS
-# Setup repair takes port buffers out as plain repeaters, or rebuilds them as
-# inverters, and every port must meet a buffer ahead of its logic, so they are
-# kept as they are from here on. Output buffers drive the port load and wire at
-# SS, which the smallest buffer can't within the slew limit, so they become
-# BUFx4 first.
-set output_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      continue
-    }
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      $inst swapMaster $output_buffer
-    }
-    $inst setDoNotTouch 1
-  }
-}
-detailed_placement
 
 # CLOCK TREES
 # The tree is built from buffers of the lowest threshold, since its insertion

@@ -70,6 +70,30 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # REPAIR AND LEGALIZATION
 buffer_ports
+
+# PORT BUFFERS
+# Setup repair takes port buffers out as plain repeaters, or rebuilds them as
+# inverters, and every port must meet a buffer ahead of its logic, so they are
+# kept as they are from their insertion on. Output buffers drive the port load
+# and wire at SS, which the smallest buffer can't within the slew limit, so
+# they become BUFx4 first.
+set output_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      $inst swapMaster $output_buffer
+    }
+    $inst setDoNotTouch 1
+  }
+}
 estimate_parasitics -placement
 repair_design
 grade_swap place

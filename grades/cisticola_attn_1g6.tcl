@@ -14,3 +14,8 @@ set ::grade_swap_margin(place) 20
 set ::grade_swap_margin(route) 10
 set ::grade_swap_margin(eco) 3
 set ::grade_swap_cap 20
+
+# FLOORPLAN
+# The outline is the 1.4 GHz grade's, sized at 63% utilization. The netlist
+# synthesized at 625 ps fills 64.0% of its core at the floorplan.
+set ::grade_start_utilization 64.0

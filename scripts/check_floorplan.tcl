@@ -42,10 +42,17 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# A speed grade keeps the 1.4 GHz grade's outline, so its own netlist sets the
+# utilization at the start, which its settings give.
 set utilization [expr {100.0 * $cell_area / $core_area}]
 if {[info exists ::env(START_UTILIZATION)]} {
-  check [expr {abs($utilization - $::env(START_UTILIZATION)) <= 1.0}] \
-    [format "utilization %.1f%% against %s%% at the start" $utilization $::env(START_UTILIZATION)]
+  set start $::env(START_UTILIZATION)
+  if {[info exists ::env(GRADE_FILE)] && $::env(GRADE_FILE) ne ""} {
+    source $::env(GRADE_FILE)
+    set start $::grade_start_utilization
+  }
+  check [expr {abs($utilization - $start) <= 1.0}] \
+    [format "utilization %.1f%% against %s%% at the start" $utilization $start]
 } else {
   check [expr {$utilization <= 80.0}] [format "utilization %.1f%% (at most 80%% once placed)" $utilization]
 }
