@@ -148,7 +148,7 @@ clean:
 CI_BUILD ?= build/ci/run
 CI_CONFIG = signoff/$(GRADE).toml
 CI_CORES ?= $(THREADS)
-CI_STEPS = function gates flow early floorplan equivalence
+CI_STEPS = function gates flow early floorplan equivalence grade
 # The netlist path is exported, so each stage call names it with the build folder.
 CI_MAKE = $(MAKE) --no-print-directory BUILD=$(CI_BUILD) NETLIST=$(CI_BUILD)/synth.v
 
@@ -176,6 +176,16 @@ ci-function:
 ci-gates:
 	$(MAKE) --no-print-directory gate-mutants SIM_DIR=$(CI_BUILD)/sim
 
+# The 1.6 GHz grade shares the RTL and the function checks with the 1.4 GHz
+# grade, and adds its own flow, early check, floorplan check and equivalence.
+CI_GRADE = cisticola_attn_1g6
+ci-grade:
+	@failed=""; \
+	for step in flow early floorplan equivalence; do \
+	  $(MAKE) --no-print-directory ci-$$step GRADE=$(CI_GRADE) CI_BUILD=build/ci/$(CI_GRADE) || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CI grade $(CI_GRADE) FAIL:$$failed"; exit 1; fi
+
 # The flow step builds to the routed layout before fill, or in an ECO to the
 # patched layout.
 CI_STAGE = $(if $(ECO_BASE),6_final,5_2_eco)
@@ -194,9 +204,9 @@ ci-report: $(BUILD)/reports/ci_gate.txt
 
 ci-early:
 	@mkdir -p build/signoff
-	signoff run $(CI_CONFIG) -j $(CI_CORES) -D build=$(CI_BUILD) --early $(CI_BUILD)/3_place.def --out build/signoff/ci-early \
-	  2>&1 | tee build/signoff/ci-early.log
-	@$(call signoff_verdict,build/signoff/ci-early.log)
+	signoff run $(CI_CONFIG) -j $(CI_CORES) -D build=$(CI_BUILD) --early $(CI_BUILD)/3_place.def --out build/signoff/ci-early-$(GRADE) \
+	  2>&1 | tee build/signoff/ci-early-$(GRADE).log
+	@$(call signoff_verdict,build/signoff/ci-early-$(GRADE).log)
 
 ci-floorplan:
 	$(CI_MAKE) check-floorplan
