@@ -229,3 +229,59 @@ The ``ERROR_STOP`` testbench runs are named by their plusargs with the prefix ``
      - The start rule in Computation and results left out the stop, and the edge rule for enable and hold was not stated.
      - The start rule names the stop, and one edge rule covers enable, hold and stop.
      - ``stop:test=edges``
+
+Speed grade
+-----------
+
+The Speed grade section of the Timing budgets was reviewed from the requirements and the plan alone, before the grade's first layout.
+No RTL change was made for the grade, so there was no RTL to review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - high
+     - The trial that met every end ran on release 1.3's netlist, synthesized at 714 ps, while the grade synthesizes at 625 ps. Its size was not given, and the block stands near the cell count that the sign-off run fits in memory, in an outline that cannot grow.
+     - The section gives the synthesis at 625 ps (107,887 cells, 15,343 um2 of standard cells, 63.1% of the core with the macros). The SLVT share, hold cells, paths and power of the grade are taken from its own layout.
+     - run 15 (synthesis report, placement at 68%); release run of the grade (``make check-vt``, ``make check-floorplan``, path table, sign-off ``power``)
+   * - G2
+     - medium
+     - The text gave -81.7 ps and 4,049 failing ends, but the rows sum to 4,019 and the worst row is -81.3 ps, so 30 ends seemed to be in no row.
+     - The two figures came from two timers on the same layout, the flow's own session and OpenSTA. The section now gives the table's own totals, and the path table prints the timer's worst and total negative slack beside the sum of its rows.
+     - ``scripts/path_table.tcl`` (row "all rows"), run 14 and the grade's release run
+   * - G3
+     - medium
+     - The spares stay LVT and where release 1.2 placed them, and release 1.3's error stop through them misses 625 ps by up to 81 ps, so a metal-only change to the 1.6 GHz grade is not assured.
+     - Stated as a limit of the grade in the section and in the README. The spare plan is unchanged. How much of the miss SLVT spares or a denser grid would recover was not measured.
+     - not covered: no metal-only change was made to the grade
+   * - G4
+     - low
+     - The slave output path (``u_regs.state`` to ``s_axi_awready``) named sizing and VT, but registers and port buffers do not swap.
+     - The lever is setup repair, which splits the register's load, with the swap on the gates behind it. In the trial that path reached +25.2 ps.
+     - path table, row "slave ports (output)", on the grade's final layout
+   * - G5
+     - low
+     - The four-instance array was not carried to 625 ps, and the port budgets alone do not show that abutted paths meet.
+     - The margin is derived in the section (about 48 ps, against 137 ps at 714 ps), and the array check reads the grade's periods from its settings file.
+     - ``make check-array`` at SS and FF on the grade's views in its release run
+   * - G6
+     - low
+     - "RTL as in release 1.3" could be read as release 1.2's RTL without the error stop, since release 1.3 reached the layout as a metal-only patch.
+     - The section states that the grade is built from the RTL of freeze 1.3 in ``rtl/``, which holds the error stop.
+     - sign-off ``bench`` with the ``stop:`` runs, ``make stop-mutants`` and the equivalence check, on the grade
+   * - G7
+     - low
+     - The SRAM read row (+18.4 ps) rests on the typical-only macro view and on short wires from the macros, which no VT swap changes.
+     - The row is marked as an estimate, and its lever is the placement of the capturing registers beside the macros.
+     - path table, row "SRAM reads", on the grade's final layout
+   * - G8
+     - low
+     - Scaling 120.2 mW by the clock also scaled the leakage, and the SLVT figure came from default activity.
+     - Only the switching power is scaled (about 137 mW), and the figure is marked as an estimate on the typical-only macro view.
+     - sign-off ``power`` in the grade's release run

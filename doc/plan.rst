@@ -327,8 +327,9 @@ Each group holds one of each for one such change, and two of the gates used most
 
 Gates and buffers are LVT, so that a repair made of spares is as fast as the logic around it.
 
-- There are 48 ``clk`` groups at the points of a 24 x 21.6 um grid that lie off the macros and channel blockages, and 6 ``ctl_clk`` groups at the centres of the control registers' clusters after global placement. That is 1,092 cells with 60 flip-flops and 85 um2. It is 1.3% of the 82,371 synthesized logic cells (the cells without buffers, inverters, ties and macros) and 0.5% of the 17,776 um2 of standard cells.
-- The farthest logic cell lies 31.9 um (Manhattan) from the centre of the nearest group, and the farthest control register 23.9 um from the nearest control group, in the placement of the working build. The placement script fails above 35 um and 30 um. A spare reached over that distance adds up to about twice the distance in wire to a path. The ECO of release 1.3 measures what that costs at SS.
+- There are 48 ``clk`` groups at the points of a 24 x 21.6 um grid that lie off the macros and channel blockages, and 6 ``ctl_clk`` groups at the centres of the control registers' clusters after global placement and a first legalization. Each centre is the point nearest to the farthest register of its cluster, since the reach below bounds that distance. That is 1,092 cells with 60 flip-flops and 85 um2. It is 1.3% of the 82,371 synthesized logic cells (the cells without buffers, inverters, ties and macros) and 0.5% of the 17,776 um2 of standard cells.
+- The farthest logic cell lies 31.9 um (Manhattan) from the centre of the nearest group, and the farthest control register 23.9 um from the nearest control group, in the placement of release 1.2. In the 1.6 GHz grade's placement they are 32.0 and 21.0 um. The placement script fails above 35 um and 30 um.
+  The grade's first placements failed that bound at 32.5 and 34.5 um, with the centres taken as the mean of each cluster from global placement, where registers tied to the north ports stand over pipe 0's macros. A spare reached over that distance adds up to about twice the distance in wire to a path. The ECO of release 1.3 measures what that costs at SS.
 - The bus spine columns hold no groups. A change there would be a bus change, which takes the abutted neighbours' budgets along.
 - The groups are placed after global placement, cell by cell on the free sites nearest to their point, which the script finds by querying the rows for fixed cells, hard blockages and the spine regions. They are fixed, so the legalizer moves the logic around them.
 - Every cell carries the prefix ``spare_``. Gate inputs and flip-flop data pins are tied to the group's ``TIELO`` cells, outputs are left open, and gates, ties and their nets are marked do-not-touch as placed, so no repair resizes, buffers or removes them. An ECO lifts the mark on the cells that it uses.
@@ -432,10 +433,13 @@ The budget of one cycle, from the paths of release 1.3's final layout at SS (clo
      - about 515
 
 The port paths count from the mean clock arrival, so only the derate on the register's side of the tree counts, and the common path gives no credit.
+Between two abutted instances the bus output of one meets the bus input of the next with no logic between.
+Release 1.3's port paths at 625 ps (+113.9 ps out, +37.9 ps in) take about 240 and 316 ps of the 604 ps cycle, which leaves about 48 ps, against about 137 ps at 714 ps.
+``make check-array`` and ``make check-liberty`` run on the grade's own views at its periods.
 The RTL stages were built for 450 to 500 ps of logic in LVT and RVT, so at 625 ps they need faster cells rather than shorter stages.
 
 We timed release 1.3's final layout (run 12) with this grade's constraints at SS in OpenSTA (``scripts/path_table.tcl``, which sorts the worst path into each end by where it starts and ends).
-The worst slack is -81.7 ps, and 4,049 ends miss.
+The worst slack is -81.3 ps, and 4,019 ends miss, all of them in the rows below. The flow's own session read -81.7 ps and 4,049 ends on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -501,11 +505,11 @@ The worst slack is -81.7 ps, and 4,049 ends miss.
      - 0
      - none
    * - SRAM reads
-     - +18.4
+     - +18.4 (estimate, typical-only macro view)
      - 0
      - ``rd_out`` to a P·V lane's ``mantissa``
      - 0
-     - none
+     - none; the macro's access time does not change with VT, so the capturing registers must stay beside the macros, as placement keeps them
    * - SRAM writes
      - +153.4
      - 0
@@ -523,7 +527,7 @@ The worst slack is -81.7 ps, and 4,049 ends miss.
      - 3
      - ``u_regs.state`` to ``s_axi_awready``, a register output with 10 loads at 216 ps of slew
      - 44
-     - sizing, VT
+     - sizing by setup repair (the register's load split), VT on the gates behind it
    * - errors, ``clk`` to ``ctl_clk``
      - -69.9
      - 282
@@ -540,8 +544,14 @@ The worst slack is -81.7 ps, and 4,049 ends miss.
 The error stop paths are those of release 1.3's metal-only ECO, whose spare cells stand up to 35 um from the logic.
 The 1.6 GHz grade is built from the RTL whole, so synthesis maps the stop logic and placement puts it beside its registers.
 
-The same layout with the swap below, and nothing else changed, met every end at SS with 14,268 cells swapped, 15,466 SLVT cells of 112,996 (13.7%).
+The same layout with the swap below, and nothing else changed, met every end at SS with 14,268 cells swapped, 15,466 SLVT cells of 112,996 (13.7%), in the flow's session (run 14).
+The slave output path then had +25.2 ps.
 That is why we plan no RTL change.
+The grade is built from the RTL of freeze 1.3 in ``rtl/``, which holds the error stop.
+
+Synthesis at 625 ps gives 107,887 cells (22,098 registers) and 15,343 um2 of standard cells, against 101,968 cells and 14,856 um2 at 714 ps, and meets 625 ps by its own estimate with 6 ps to spare.
+With the macros that is 63.1% of the core, against 62.2%, so the outline holds.
+The layout then holds about 6,000 more cells than release 1.3's 113,000. Release 1.3's sign-off run fitted this machine's memory at four jobs, and the grade's runs at four jobs too.
 
 VT plan
 ^^^^^^^
@@ -554,9 +564,12 @@ VT plan
 - The swap is a scripted stage (``flow/vt_swap.tcl``). In rounds, it takes the cells on the worst path into every end under a margin, the worst ends first, and stops when no end misses or the SLVT share reaches a cap.
   It runs at placement ahead of setup repair, at global route ahead of hold repair, and on extracted parasitics in the routed ECO ahead of its hold repair.
   The margins and the cap (20% in the flow, against the limit of 28%) are in the grade's file, and ``make check-vt`` measures the share on the final layout.
+  In the grade's first layouts (run 15), setup repair at placement, which may not use SLVT, returned most of the 5,200 cells of the placement swap to LVT or RVT, and met the period by sizing and LVT in their place. A layout without the placement swap ended at 3.5% SLVT against 1.5%, with the same setup slack, so the swap stays at all three stages.
 - Leakage at TT: in the trial on release 1.3's layout, the standard cells' leakage went from 0.13 to 0.23 mW (OpenSTA, TT), against 1.8 mW for the macros.
   The SLVT cells also switch more charge. At OpenSTA's default activity, logic power rose by 8.8 mW (10%).
-  The workload power of release 1.3 (120.2 mW) scaled to 1.6 GHz is 137.3 mW, so we expect 140 to 146 mW against 154.
+  The workload takes the same cycles per window at either clock, so its switching power scales with the clock and its leakage (about 2 mW) does not.
+  Release 1.3's 120.2 mW then gives about 137 mW at 1.6 GHz, and we expect 140 to 146 mW with the swap, against 154. The figure rests on the typical-only macro view, so it is an estimate.
+- Static IR drop scales with the current. Release 1.3 dropped 1.25% and 1.35% at 120 mW, so about 1.6% is expected at 146 mW, within 2%.
 - Hold at FF: the trial lowered the worst hold slack in the flow's session from 6.0 to 4.8 ps and left no end failing.
   Hold repair runs after each swap, so the cost shows as hold cells, which stay within the budget of 3,000.
 
@@ -571,7 +584,7 @@ What stays and what changes
      - reason
    * - RTL, outline, pins and pin order, macro places, channels, spine regions, power grid, spare cells, scan chains, clock tree recipe, hold margins
      - as in release 1.3
-     - the trial met every end without them, and the pins and outline are the chip's
+     - the trial met every end without them, and the pins and outline are the chip's. The spares stay LVT and as placed in release 1.2's plan. A metal-only change through them costs what release 1.3's error stop did, which misses 625 ps by up to 81 ps on the control paths, so a late change to this grade is not assured as metal-only
    * - periods
      - 625 and 1,250 ps, in the grade's file
      - the grade
