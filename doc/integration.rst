@@ -345,3 +345,41 @@ The worst of them, from the view logs:
 The block's worst setup path at SS does not pass through a macro.
 Its worst hold path at FF ends at an SRAM data input (+6.69 ps), and its worst setup path at FF starts at a macro output (+282.58 ps), so both of these slacks are estimates.
 None of the interface figures above rests on the SRAM view.
+
+The 1.6 GHz grade
+-----------------
+
+Release 2.0 is the same macro at 1.6 GHz: ``clk`` at 625 ps and ``ctl_clk`` at 1,250 ps.
+Its outline, pins, pin order and supply straps are release 1.3's, so the array is placed as above, and its views stand in ``build/cisticola_attn_1g6/views`` under the same names.
+An array holds four instances of one grade, since the array check ran on one grade's views.
+The figures below come from the release run of release 2.0 (run 16).
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - mean arrival ``clk`` (ps)
+     - mean arrival ``ctl_clk`` (ps)
+     - latest sink (ps)
+     - skew over all sinks (ps)
+   * - SS
+     - 243.9
+     - 254.7
+     - 290.7
+     - 30.9
+   * - TT
+     - 187.4
+     - 192.2
+     - 218.2
+     - 23.9
+   * - FF
+     - 157.1
+     - 156.6
+     - 180.8
+     - 21.9
+
+- The port budgets are 250 ps for the buses and 785 ps for AXI4-Lite, against the 625 ps and 1,250 ps clocks.
+- Between instances the array check found +103.1 ps of setup and +176.4 ps of hold at SS, and +361.5 ps of setup and +75.8 ps of hold at FF, with the assumptions above. The chip tree must therefore deliver ``clk`` to each instance at most 75.8 ps later and at most 103.1 ps earlier than to its west neighbour.
+- The worst crossings between the clocks inside the block have +35.7 ps (``ctl_clk`` to ``clk``) and +48.0 ps (``clk`` to ``ctl_clk``) of setup at SS.
+- Sign-off measured a static drop of 1.55% on ``VDD`` and 1.32% on ``VSS`` inside the block at 136.7 mW, so the chip's own drop must stay within 0.45% on ``VDD`` and 0.68% on ``VSS``.
+- Hold inside the block is +3.1 ps at FF, timed alone. A chip that times the array flat must check hold at FF there too, since flat timing of the top was not run.

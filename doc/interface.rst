@@ -27,13 +27,13 @@ Ports
      - 1
      -
      - north, M5
-     - core clock, 714 ps
+     - core clock, 714 ps (625 ps in the 1.6 GHz grade)
    * - ``ctl_clk``
      - in
      - 1
      -
      - north, M5
-     - control clock, 1428 ps, ``clk`` divided by 2 outside, rising edges aligned with ``clk``
+     - control clock, 1428 ps (1250 ps in the 1.6 GHz grade), ``clk`` divided by 2 outside, rising edges aligned with ``clk``
    * - ``rst_n``
      - in
      - 1

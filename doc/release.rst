@@ -1,6 +1,60 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1.6 GHz grade of the block: ``clk`` at 625 ps and ``ctl_clk`` at 1,250 ps at SS, 0.63 V, 100 C.
+It is the macro ``cisticola_attn``, with release 1.3's function, outline, pins and pin order, so the chip takes it in place of the 1.4 GHz grade with no change to its floorplan or netlist.
+Release 1.3 stays the 1.4 GHz grade.
+The port budgets are those of release 1.3 in ps (250 ps for the buses, 785 ps for AXI4-Lite), against the faster clocks, and the integration notes give the grade's own clock arrivals and array margins (section The 1.6 GHz grade).
+
+Source and sign-off of 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - commit
+     - db86588
+   * - grade
+     - 1.6 GHz, configuration ``signoff/cisticola_attn_1g6.toml``, settings ``grades/cisticola_attn_1g6.tcl``
+   * - RTL
+     - frozen at 11012dd (RTL freeze 1.3), as release 1.3
+   * - layout
+     - the whole flow from the RTL, synthesized at 625 ps, with the threshold swap stage (plan, section Speed grade)
+   * - pins
+     - equal to release 1.3's, 1,221 pins in shape, layer, place and order (``make check-pins-release``)
+   * - sign-off run
+     - ``make GRADE=cisticola_attn_1g6 release`` in a clean checkout of db86588: SIGNOFF PASS, 28 checks passed, and every own check passed (run 16)
+   * - timing
+     - setup +16.2 ps at SS, hold +3.1 ps at FF
+   * - workload power at TT
+     - 136.73 mW, against the goal of at most 154 mW (estimate); leakage 1.95 mW, of which 1.80 mW in the SRAMs
+   * - SLVT share
+     - 1.5% of 118,682 cells, 1,332 of the 1,737 in the clock tree
+   * - hold cells
+     - 2,420, within the plan's budget of 3,000
+   * - views
+     - ``build/cisticola_attn_1g6/views`` of that run
+
+Views of 2.0
+~~~~~~~~~~~~
+
+Each view is listed with its size and SHA-256.
+
+.. include:: ../runs/release_views_2_0.rst
+
+Known limits of 2.0
+~~~~~~~~~~~~~~~~~~~
+
+The limits of release 1.3 hold, except those of its ECO. In addition:
+
+- The spare cells are release 1.2's (LVT, the same grid and reach). Release 1.3's error stop, built from them, missed 625 ps by up to 81 ps on the control paths, so a late change to this grade is not assured as metal-only.
+- Hold at FF is +3.1 ps in the block alone.
+
 Release 1.3
 -----------
 

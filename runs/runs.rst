@@ -139,7 +139,49 @@ The sign-off figures name other areas: ``cell_area_um2`` is the standard cells a
      - 0
      - 37,914, 68%
      - :doc:`12_release_1_3`
+   * - 15 A
+     - RTL 11012dd, 1.6 GHz grade, whole flow c47866a
+     - GDS, sign-off timing
+     - +11.1 (sign-off slack passes, electrical fails)
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 38,487, 69%
+     - :doc:`15_speed_grade_layouts`
+   * - 15 B
+     - as A, no threshold swap at placement
+     - GDS
+     - +11.5
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 38,440, 69%
+     - :doc:`15_speed_grade_layouts`
+   * - 15 C
+     - RTL 11012dd, 1.6 GHz grade, flow 484785d
+     - GDS, SIGNOFF FAIL on ``record`` alone (no recorded figures yet)
+     - +10.2 (sign-off +16.2)
+     - 0
+     - +6.0 (sign-off +3.1)
+     - 0
+     - 0
+     - 38,455, 69%
+     - :doc:`15_speed_grade_layouts`
+   * - 16
+     - RTL 11012dd, 1.6 GHz grade, db86588, clean rebuild (``make GRADE=cisticola_attn_1g6 release``)
+     - GDS, SIGNOFF PASS, own checks pass
+     - +10.2 (sign-off +16.2)
+     - 0
+     - +6.0 (sign-off +3.1)
+     - 0
+     - 0
+     - 38,455, 69%
+     - :doc:`16_release_2_0`
 
 Run 9 rebuilt the held-row survivor of the mutant check and made no layout, so it has no row in this table.
 Its record is "Run 9: the held-row mutant rebuilt".
 Run 13 made the CI equivalence step pass on the ECO netlist and made no new layout either; its record is "Run 13: CI's equivalence step on the ECO netlist".
+Run 14 timed release 1.3's layout at 1.6 GHz and tried the threshold swap on it without writing a layout; its record is "Run 14: release 1.3's layout at 1.6 GHz".
+Runs 15 and 16 are of the 1.6 GHz grade, whose slack is at 625 ps.
