@@ -32,6 +32,13 @@ Synthesis
 
 The first synthesis of the grade ran at 714 ps, because the constraints could not read the grade's settings from the synthesis session and the failing line was only a warning.
 Synthesis now reads them and stops if the clock differs from the grade's (ca85edc).
+With the grade's folder left closed again in a copy of the synthesis script, it stopped as it must:
+
+.. code-block:: text
+
+   ERROR: [TCL-002] clk has a period of 714.0 ps, and the grade in grades/cisticola_attn_1g6.tcl gives 625 ps
+
+The own power report reads the grade's periods from the same file, and stops on a settings file without them (``power_report: FAIL  no control period in ...``, seen on a file that gave the core period alone).
 
 Placement and spares
 --------------------
