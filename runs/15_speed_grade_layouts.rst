@@ -36,7 +36,7 @@ With the grade's folder left closed again in a copy of the synthesis script, it 
 
 .. code-block:: text
 
-   ERROR: [TCL-002] clk has a period of 714.0 ps, and the grade in grades/cisticola_attn_1g6.tcl gives 625 ps
+   clk has a period of 714.0 ps, and the grade in grades/cisticola_attn_1g6.tcl gives 625 ps
 
 The own power report reads the grade's periods from the same file, and stops on a settings file without them (``power_report: FAIL  no control period in ...``, seen on a file that gave the core period alone).
 
