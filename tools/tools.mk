@@ -13,8 +13,9 @@ NETLIST ?= build/syn/synth.v
 SYN_DIR = $(patsubst %/,%,$(dir $(NETLIST)))
 SYN_SDC ?= constraints/func.sdc
 SYN_EFFORT ?= medium
-RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
-TOP ?= cisticola_attn
+DESIGN_JSON ?= design.json
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+TOP ?= $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
 
 .PHONY: synth-report equiv bench xcheck
 
@@ -68,15 +69,16 @@ equiv: $(NETLIST) $(EQ_NETLIST)
 # SIMULATION
 SIM_DIR ?= build/sim
 CELL_MODELS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_,SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v INVBUF_RVT_TT_201020.v)
-BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+BENCH_DEFINES = $(shell python3 -c 'import json; print(" ".join(f"-D {k}={v}" for k, v in (json.load(open("$(DESIGN_JSON)"))["bench"].get("defines") or {}).items()))')
 FOUR_STATE_SIM ?= $(SIM) sim --top xcheck_tb --seed 1
 
 # Each run of the testbench takes one entry of the design's plusargs, and passes on its last line alone.
 bench:
 	@mkdir -p $(SIM_DIR)
-	printf '%s\n' $(BENCH_FILES) $(RTL_FILES) $(CELL_MODELS) > $(SIM_DIR)/bench.f
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | { \
+	printf '%s\n' $(BENCH_DEFINES) $(BENCH_FILES) $(RTL_FILES) $(CELL_MODELS) > $(SIM_DIR)/bench.f
+	@python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' | { \
 	  failed=0; \
 	  while read -r arguments; do \
 	    log=$(SIM_DIR)/$$(echo $$arguments | tr -c 'a-zA-Z0-9\n' _).log; \
@@ -103,7 +105,7 @@ GATE_SIM ?= $(SIM) sim -f {files} --top $(BENCH_TOP) --seed 1 --threads 1 --buil
 
 gate-checks:
 	@mkdir -p $(GATE_DIR)
-	printf '%s\n' $(GATE_FILES) $(RTL_FILES) $(CELL_MODELS) > $(GATE_DIR)/bench.f
+	printf '%s\n' $(BENCH_DEFINES) $(GATE_FILES) $(RTL_FILES) $(CELL_MODELS) > $(GATE_DIR)/bench.f
 	SIM_COMMAND="$(GATE_SIM)" BENCH_LIST=$(GATE_DIR)/bench.f GATE_WORK=$(GATE_DIR) \
 	  python3 scripts/gate_mutants.py --clean --jobs $(THREADS)
 
@@ -116,15 +118,16 @@ gate-mutants: gate-checks
 # edit a copy of the RTL's stop logic, and each must fail a run.
 STOP_DIR ?= $(SIM_DIR)/error_stop
 STOP_TOP = error_stop_tb
-STOP_FILES = $(shell python3 -c 'import tomllib; print(" ".join(next(b for b in tomllib.load(open("signoff/cisticola_attn.toml", "rb"))["extra_bench"] if b["top"] == "$(STOP_TOP)")["files"]))')
-STOP_RUNS = $(shell python3 -c 'import tomllib; print(" ".join(next(b for b in tomllib.load(open("signoff/cisticola_attn.toml", "rb"))["extra_bench"] if b["top"] == "$(STOP_TOP)")["plusargs"]))')
+STOP_CONFIG ?= signoff/cisticola_attn.toml
+STOP_FILES = $(shell python3 -c 'import tomllib; print(" ".join(next(b for b in tomllib.load(open("$(STOP_CONFIG)", "rb"))["extra_bench"] if b["top"] == "$(STOP_TOP)")["files"]))')
+STOP_RUNS = $(shell python3 -c 'import tomllib; print(" ".join(next(b for b in tomllib.load(open("$(STOP_CONFIG)", "rb"))["extra_bench"] if b["top"] == "$(STOP_TOP)")["plusargs"]))')
 STOP_SIM ?= $(SIM) sim -f {files} --top $(STOP_TOP) --seed 1 --threads 1 --build-threads 1
 
 .PHONY: stop-bench stop-mutants
 
 stop-bench:
 	@mkdir -p $(STOP_DIR)
-	printf '%s\n' $(STOP_FILES) $(RTL_FILES) $(CELL_MODELS) > $(STOP_DIR)/bench.f
+	printf '%s\n' $(BENCH_DEFINES) $(STOP_FILES) $(RTL_FILES) $(CELL_MODELS) > $(STOP_DIR)/bench.f
 	@failed=0; \
 	for arguments in $(STOP_RUNS); do \
 	  log=$(STOP_DIR)/$$(echo $$arguments | tr -c 'a-zA-Z0-9\n' _).log; \
