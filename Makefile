@@ -5,13 +5,15 @@
 # flow read through GRADE_FILE. Both grades are the macro cisticola_attn.
 GRADE ?= cisticola_attn
 GRADE_FILE = $(wildcard grades/$(GRADE).tcl)
-DESIGN ?= cisticola_attn
+DESIGN_JSON = $(firstword $(wildcard designs/$(GRADE).json) design.json)
+DESIGN ?= $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
 BUILD ?= build/$(GRADE)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SDC_FILES ?= constraints/func.sdc
 SDC_SOURCES ?= constraints/common.sdc
 NETLIST ?= $(BUILD)/synth.v
 TOOLS_MK ?= tools/tools.mk
+STOP_CONFIG = signoff/$(GRADE).toml
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -21,7 +23,7 @@ include $(TOOLS_MK)
 
 CLOCK_VT ?= SL
 LAYOUT_HOOK ?= tools/layout_hook.tcl
-export DESIGN BUILD THREADS VT_LIST CLOCK_VT PLATFORM_DIR SDC_FILES NETLIST LAYOUT_HOOK GRADE_FILE
+export DESIGN_JSON DESIGN BUILD THREADS VT_LIST CLOCK_VT PLATFORM_DIR SDC_FILES NETLIST LAYOUT_HOOK GRADE_FILE
 export FLOW_DIR = flow
 
 # Release 1.3, the 1.4 GHz grade, is a metal-only ECO of release 1.2. With

@@ -1,0 +1,14 @@
+# ONE-PIPE DERIVATIVE (RELEASE 3.0)
+# Every setting in which the macro cisticola_attn_p1 differs from the 1.4 GHz
+# grade of cisticola_attn. GRADE_FILE names this file to the constraints and
+# to every stage of the flow.
+
+# Core and control clock periods in ps.
+set ::grade_core_period 714
+set ::grade_control_period 1428
+
+# FLOORPLAN
+# Die width in um, sized for this netlist's synthesized cells and macros at
+# 63% of the core, on the site grid. The height is 1.5 times the width.
+set ::grade_die_width 139.212
+set ::grade_start_utilization 63.0
