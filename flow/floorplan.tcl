@@ -26,6 +26,9 @@ foreach inst [$block getInsts] {
 set core_margin 0.54
 set site_width 0.054
 set die_width 194.076
+if {[info exists ::grade_die_width]} {
+  set die_width $::grade_die_width
+}
 set die_height [expr {1.5 * $die_width}]
 set m $core_margin
 set core_area [expr {($die_width - 2 * $m) * ($die_height - 2 * $m)}]

@@ -26,7 +26,12 @@ foreach token $token_bits result $result_bits {
   }
 }
 
-set band_bottom [expr {[lindex $macro_box(1,q_lo) 3] + 4.0}]
+# With one pipe no macro stands at the south ends of the west and east edges.
+if {$pipes == 2} {
+  set band_bottom [expr {[lindex $macro_box(1,q_lo) 3] + 4.0}]
+} else {
+  set band_bottom [expr {$core_lly + 4.0}]
+}
 set band_top [expr {[lindex $macro_box(0,q_lo) 1] - 4.0}]
 set slot_pitch [expr {($band_top - $band_bottom) / [llength $slots]}]
 puts [format "PINS %d bus slots, pitch %.3f um" [llength $slots] $slot_pitch]

@@ -13,14 +13,22 @@ set core_ury [ord::dbu_to_microns [$core yMax]]
 # west edge, the centre and the east edge, level with the bus pins. The columns
 # take other cells as well. Each pipe finds its own half by its macros, which
 # holds all but about 3% of its registers there, so the pipes need no region.
+# The columns reach from the macros at the west and east edges to the macros
+# there at the other end, as the bus pins do.
 set middle_y [expr {($core_lly + $core_ury) / 2}]
 set band_bottom $core_lly
 set band_top $core_ury
+set column_width $spine_column_width
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set box [$inst getBBox]
+  set left [ord::dbu_to_microns [$box xMin]]
+  set right [ord::dbu_to_microns [$box xMax]]
+  if {$left >= $core_llx + $column_width && $right <= $core_urx - $column_width} {
+    continue
+  }
   set top [ord::dbu_to_microns [$box yMax]]
   set bottom [ord::dbu_to_microns [$box yMin]]
   if {$top < $middle_y} {
@@ -29,7 +37,6 @@ foreach inst [$block getInsts] {
     set band_top [expr {min($band_top, $bottom)}]
   }
 }
-set column_width 8.0
 set centre_x [expr {($core_llx + $core_urx) / 2}]
 
 proc add_region {name llx lly urx ury pattern} {
@@ -49,11 +56,11 @@ proc add_region {name llx lly urx ury pattern} {
 }
 
 add_region spine_west $core_llx $band_bottom [expr {$core_llx + $column_width}] $band_top \
-  {^u_spine\.(tok|res)_west_}
+  {^(u_attn\.)?u_spine\.(tok|res)_west_}
 add_region spine_middle [expr {$centre_x - $column_width / 2}] $band_bottom \
-  [expr {$centre_x + $column_width / 2}] $band_top {^u_spine\.(tok|res)_middle_}
+  [expr {$centre_x + $column_width / 2}] $band_top {^(u_attn\.)?u_spine\.(tok|res)_middle_}
 add_region spine_east [expr {$core_urx - $column_width}] $band_bottom $core_urx $band_top \
-  {^u_spine\.(tok|res)_east_}
+  {^(u_attn\.)?u_spine\.(tok|res)_east_}
 
 # GLOBAL PLACEMENT
 # Registers tied to the north ports can stand over pipe 0's macros after global

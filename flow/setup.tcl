@@ -88,6 +88,10 @@ proc read_constraints {{tree_built 0}} {
   set_dont_use $barred
 }
 
+# Width in um of the bus spine's register columns at the west edge, the
+# centre and the east edge.
+set spine_column_width 8.0
+
 # Hold is repaired with a margin, so that the step from estimated to extracted
 # wires leaves the SRAM inputs and the west ports met.
 set hold_margin 8

@@ -124,7 +124,7 @@ proc any_cell {inst} {
 }
 
 proc control_register {inst} {
-  return [expr {[string match SDF* [[$inst getMaster] getName]] && [string match u_regs.* [$inst getName]]}]
+  return [expr {[string match SDF* [[$inst getMaster] getName]] && [string match *u_regs.* [$inst getName]]}]
 }
 
 proc check_spare_reach {logic_limit control_limit} {

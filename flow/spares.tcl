@@ -37,6 +37,18 @@ set row_height [[[lindex $rows 0 0] getSite] getHeight]
 set site_width [[[lindex $rows 0 0] getSite] getWidth]
 set first_row_y [lindex $rows 0 1]
 
+# Rows cut by a macro leave several rows at one height, so the search goes by
+# levels, each with the rows at its height.
+set levels {}
+foreach entry $rows {
+  lassign $entry row y
+  if {[llength $levels] > 0 && [lindex $levels end 0] == $y} {
+    lset levels end 1 [concat [lindex $levels end 1] [list $row]]
+  } else {
+    lappend levels [list $y [list $row]]
+  }
+}
+
 proc take_box {xmin ymin xmax ymax} {
   global rows taken row_height
   foreach entry $rows {
@@ -88,36 +100,38 @@ proc span_free {row xmin xmax} {
 # row and site by site within the search window. A point can lie over a macro
 # after global placement, so the rows are searched as far as they go.
 proc find_site {x y width} {
-  global rows row_height site_width first_row_y
+  global levels row_height site_width first_row_y
   set centre_row [expr {int(($y - $first_row_y) / $row_height)}]
   set best {}
   set best_distance 0
   set window [ord::microns_to_dbu 12.0]
-  for {set offset 0} {$offset <= [llength $rows]} {incr offset} {
+  for {set offset 0} {$offset <= [llength $levels]} {incr offset} {
     foreach index [list [expr {$centre_row - $offset}] [expr {$centre_row + $offset}]] {
-      if {$index < 0 || $index >= [llength $rows]} {
+      if {$index < 0 || $index >= [llength $levels]} {
         continue
       }
-      lassign [lindex $rows $index] row row_y
+      lassign [lindex $levels $index] row_y level_rows
       set row_distance [expr {abs($row_y + $row_height / 2 - $y)}]
       if {$best ne "" && $row_distance >= $best_distance} {
         continue
       }
-      set origin_x [lindex [$row getOrigin] 0]
-      set start [expr {$origin_x + (($x - $width / 2 - $origin_x) / $site_width) * $site_width}]
-      for {set step 0} {$step * $site_width <= $window} {incr step} {
-        foreach candidate [list [expr {$start - $step * $site_width}] [expr {$start + $step * $site_width}]] {
-          if {[span_free $row $candidate [expr {$candidate + $width}]]} {
-            set distance [expr {$row_distance + abs($candidate + $width / 2 - $x)}]
-            if {$best eq "" || $distance < $best_distance} {
-              set best [list $row $candidate]
-              set best_distance $distance
+      foreach row $level_rows {
+        set origin_x [lindex [$row getOrigin] 0]
+        set start [expr {$origin_x + (($x - $width / 2 - $origin_x) / $site_width) * $site_width}]
+        for {set step 0} {$step * $site_width <= $window} {incr step} {
+          foreach candidate [list [expr {$start - $step * $site_width}] [expr {$start + $step * $site_width}]] {
+            if {[span_free $row $candidate [expr {$candidate + $width}]]} {
+              set distance [expr {$row_distance + abs($candidate + $width / 2 - $x)}]
+              if {$best eq "" || $distance < $best_distance} {
+                set best [list $row $candidate]
+                set best_distance $distance
+              }
+              break
             }
+          }
+          if {$best ne "" && $step * $site_width >= $best_distance} {
             break
           }
-        }
-        if {$best ne "" && $step * $site_width >= $best_distance} {
-          break
         }
       }
     }
@@ -250,7 +264,7 @@ for {set x [expr {[$core xMin] + $pitch_x / 2}]} {$x < [$core xMax]} {incr x $pi
 # registers far apart, each the farthest from those taken before.
 set control_points {}
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]] && [string match u_regs.* [$inst getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && [string match *u_regs.* [$inst getName]]} {
     set box [$inst getBBox]
     lappend control_points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
@@ -259,6 +273,9 @@ if {[llength $control_points] == 0} {
   error "no control register flip-flops found"
 }
 set control_groups 6
+if {[info exists ::grade_control_groups]} {
+  set control_groups $::grade_control_groups
+}
 set centres [list [lindex $control_points 0]]
 while {[llength $centres] < $control_groups} {
   set farthest ""

@@ -12,3 +12,9 @@ set ::grade_control_period 1428
 # 63% of the core, on the site grid. The height is 1.5 times the width.
 set ::grade_die_width 139.212
 set ::grade_start_utilization 63.0
+
+# SPARE CELLS
+# The control registers reach from the AXI4-Lite pins below the north row to
+# the bias staging registers beside the bias macro on the south edge, so eight
+# control groups keep every one of them within the plan's reach.
+set ::grade_control_groups 8
