@@ -285,3 +285,74 @@ No RTL change was made for the grade, so there was no RTL to review.
      - Scaling 120.2 mW by the clock also scaled the leakage, and the SLVT figure came from default activity.
      - Only the switching power is scaled (about 137 mW), and the figure is marked as an estimate on the typical-only macro view.
      - sign-off ``power`` in the grade's release run
+
+Derivative
+----------
+
+The Derivative section of the plan was reviewed from the requirements, the plan, the interface note and the derivative's targets alone, after the first layout had been built but before its figures were read.
+The only RTL change is the new top, so there was no RTL to review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - D1
+     - medium
+     - The section names the die area as the figure to lock, but the derivative's targets hold no die-area goal, and its figure was wrong (139.212 x 208.818 um is 29,070.0 um2, not 29,070.3).
+     - The figure is corrected. Until a die-area goal is locked, the floorplan check holds the outline to 3:2 and the start to 63% of the derivative's own netlist.
+     - ``make check-floorplan`` on the derivative; sign-off ``lock``
+   * - D2
+     - medium
+     - The testbench's runs assume two pipes (swapped pipes, distinct heads per pipe, pipe 1's errors and registers). With one pipe, ``ERROR`` [7:4], ``ERROR_STOP`` [1] and pipe 1's registers do not exist, and a bench that expects them fails.
+     - The bench learns the pipe count from the define that the derivative's design file passes, and checks the one-pipe register map and behaviour. The two-pipe runs stay as they are. The interface note states the one-pipe differences.
+     - sign-off ``bench``, ``coverage`` and ``mutants`` on both macros
+   * - D3
+     - medium
+     - The array check is defined for four instances, and the derivative's chip abuts eight at another pitch.
+     - The array check takes the instance count from the settings (eight for the derivative) and the cell and pitch from the derivative's views.
+     - ``make check-array`` at SS and FF on the derivative's views
+   * - D4
+     - low
+     - The interface note named only ``cisticola_attn`` and four instances.
+     - The note now states the derivative, its eight instances and its register map.
+     - ``test=regs`` on the derivative
+   * - D5
+     - low
+     - The grid's east column of spare points falls inside the east spine column, which holds no groups, so six groups were not placed where the section said.
+     - The section states that those groups take the nearest free sites west of the column. The reach is measured on the placed groups.
+     - the placement script's reach check (35 and 30 um)
+   * - D6
+     - low
+     - "One to two hold cells an end" gives 1,636 to 3,272 cells, over the budget of 2,000.
+     - The budget is derived from release 1.3's rate of 0.87 cells an end (about 1,430), with a third on top.
+     - hold cell count on the final layout (release record)
+   * - D7
+     - low
+     - The middle spine column stands below the mouth of the K pair's channel, where the K macros' wires leave it, with 2 um on each side.
+     - Kept, and stated. The first layout's global route left 3 edges one track over their derated capacity there, all with free tracks, and detailed routing ended with no violation.
+     - router overflow and DRC of each layout; sign-off ``slack`` on the SRAM paths
+   * - D8
+     - low
+     - About 200 bus slots are level with the bias macro, whose M1 to M4 are blocked, so their token bits must leave M4 to reach the middle column.
+     - Stated. The router takes them over the macro on M5 to M7.
+     - router DRC; sign-off ``slack`` on the bus ports
+   * - D9
+     - low
+     - The north row takes 138.12 um of the 138.132 um core, and 16.72 um is not a multiple of the site, so snapping the macros to sites would push the last one out of the core.
+     - The macros are placed without snapping, and the section states the 0.012 um left.
+     - sign-off ``placement`` and CI's illegal-macro check
+   * - D10
+     - low
+     - The section said the two rows of the rejected floorplan stand on the long edges, but they stand on the short ones.
+     - Corrected.
+     - none needed
+   * - D11
+     - not a fault as stated
+     - Result traffic grows from west to east along the array, so the bus traffic is not the same in every instance. The power figure still holds, since the workload carries all eight heads, the traffic of the east end.
+     - Reworded.
+     - sign-off ``power`` on the derivative's workload

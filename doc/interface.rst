@@ -3,6 +3,8 @@ Cisticola-ATTN interface
 
 Cisticola-ATTN (top module ``cisticola_attn``) computes 3D windowed attention for ``PIPES`` heads (planned 2, accepted 1 to 2).
 Four instances abut west to east on the chip.
+The one-pipe derivative (top module ``cisticola_attn_p1``) is the same design with ``PIPES`` = 1 and the same ports, and eight of its instances abut west to east.
+In it ``INFO`` [3:0] reads 1, pipe 1's registers (0x050 to 0x05C) are not listed, ``ERROR`` [7:4] and ``ERROR_STOP`` [31:1] read 0, a ``BIAS_COMMIT`` to pipe 1 answers SLVERR, and the result slots serve the one pipe's queue.
 Two 256-bit buses, the token bus and the result bus, pass through every instance in exactly three ``clk`` cycles.
 Each enabled head pipe takes the token beats of its own head from the token bus, computes one window of 128 queries against 128 keys, and places two result beats per query into idle slots of the result bus.
 Software loads the bias tables and the score scale over an AXI4-Lite slave on ``ctl_clk``.

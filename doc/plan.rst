@@ -598,6 +598,108 @@ What stays and what changes
      - ``build/cisticola_attn_1g6``, ``signoff/cisticola_attn_1g6.toml``, views in the grade's own folder under the same macro name
      - the chip takes either grade as ``cisticola_attn``
 
+Derivative
+----------
+
+The one-pipe derivative is the macro ``cisticola_attn_p1``, for a chip that arrays eight instances west to east with one head each.
+It is RTL freeze 1.3 with ``PIPES`` = 1, chosen by the top ``cisticola_attn_p1`` (``rtl/cisticola_attn_p1.sv``), which holds ``cisticola_attn`` as ``u_attn`` and has the same ports.
+Every requirement of the 1.4 GHz grade holds at 1.40 GHz, with seven SRAMs, the same port budgets and pass-through, and its own outline and pins.
+The workload power goal is 67.5 mW at TT, so that eight one-pipe instances draw no more than four two-pipe ones at 135 mW.
+Its settings stand in ``grades/cisticola_attn_p1.tcl`` beside the 1.6 GHz grade's, and the flow and the constraints are those of the two-pipe macro, which find the pipes and macros by query.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+Synthesis at 714 ps gives 54,505 cells: 54,498 standard cells, of which 12,033 are flip-flops, 10,975 inverters and 65 clock gates, and 7 macros.
+That is 8,081.5 um2 of standard cells and 9,983.0 um2 of macros, counted as the floorplan counts them (cell outlines).
+The two-pipe netlist of the same RTL has 101,968 cells, so one pipe is about 47,500 cells and the spine and control about 7,000, as the estimate of about 55,000 had it.
+
+The outline is sized like the two-pipe one:
+(8,081.5 + 9,983.0) um2 / 0.63 = 28,673.8 um2 of core.
+With a 0.54 um core margin and a 3:2 aspect ratio, the die is 139.212 x 208.818 um (29,070.0 um2, 2,578 sites wide), and the core 138.132 x 207.738 um (28,695.2 um2), so the floorplan starts at 63.0%.
+That die area is the figure to lock as the derivative's die-area goal.
+
+Floorplan
+~~~~~~~~~
+
+The two-pipe macro's row of seven macros does not fit.
+Six 16.72 um macros and the 33.25 um bias macro take 133.6 um of the 138.1 um core, which leaves no pin channels.
+Two rows, one along each short edge as in the two-pipe macro, leave a band of 40 um between them, where the 537 bus pins of each side would stand at 0.07 um and the logic would have 5,500 um2.
+We therefore keep one full row and move the bias macro, as the two-pipe plan foresaw for a narrower outline.
+
+- The north row holds the Q, K and V pairs from west to east, in pipe 0's orientations: 100.32 um of macros, two back gaps of 1.08 um and three pair channels of 11.88 um (14.3 um in the two-pipe macro), 138.12 um of the 138.132 um core.
+  The macros are placed from the core's west edge without snapping to sites (16.72 um is not a multiple of 0.054 um), so the last one ends 0.012 um inside the core.
+  The K and V words are read every cycle, so the score unit and the P·V lanes stand below their pairs, and each pair's pins face its channel as before.
+- The bias macro stands on the south edge in R0, its east edge one back gap west of the middle spine column, with its clock, enable and address at its north end.
+  Its pins face a channel of 6.21 um with a hard blockage, as wide as the tap row cut beside a macro, since a wider blockage would cover the end caps of the cut rows.
+  The 240-bit row is registered beside the macro and selected there, so only the 16-bit bias crosses the band to the add ahead of the running maximum.
+  The staged row comes from the control registers, and it is written only between layers.
+- The logic fills the band of 124 um below the row, 15,200 um2 after the bias macro and its channel.
+- Pipe placement needs no guide, because there is one pipe.
+
+Pins and bus spine
+~~~~~~~~~~~~~~~~~~
+
+- The west and east edges are 208.8 um long, against 291.1 um.
+  No macro stands at the south ends of these edges, so the 537 bus slots of each side run from 4 um above the core's south edge to 4 um below the row, at a pitch of 0.215 um (0.212 um in the two-pipe macro), tokens on M4 and results on M6, interleaved. Every east pin is level with its west partner.
+- AXI4-Lite, ``irq``, clocks, resets and scan stand on the north edge on M5, over 80% of it (110.5 um), and route over the row, as in the two-pipe macro.
+- The three register columns of the spine (8 um wide) stand at the west edge, the centre and the east edge over the height of the pins. They are 65 um apart instead of 93 um, so each stage of the three-cycle pass-through has less wire.
+  The middle column stands below the mouth of the K pair's channel, with 2 um to spare on each side, where the K macros' address, data and read wires leave the channel. The first layout's global route left 3 edges there one track over their derated capacity, all with free tracks, against 25 such edges in release 2.0, and detailed routing ended with no violation.
+  The 200 or so bus slots level with the bias macro cross it above M4, so their token bits leave M4 for M5 and M6 on the way to the middle column.
+  The budgets of the bus ports are the two-pipe macro's, and the array abuts eight instances at a pitch of 139.212 um.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the two-pipe macro's: M1 and M2 rails, M5 straps at 10.8 um, M8 straps every 2.7 um clear of the M5 strap ends of this floorplan, M9 straps at 10.8 um as the supply pins, and macro grids over the seven SRAMs.
+The static drop limit stays 2% per rail at 1.5 mW per SRAM. The derivative draws about half the two-pipe current over about half the area, so we expect a drop close to the two-pipe macro's 1.25% and 1.35%.
+
+Spare cells
+~~~~~~~~~~~
+
+- The clk groups stand on the same 24 x 21.6 um grid: 32 of its points lie off the macros and channel blockages.
+  The grid's east column (x = 132.5 um) falls in the east spine column, which holds no groups, so those six groups take the nearest free sites west of it.
+- There are eight ``ctl_clk`` groups instead of six. The control registers reach from the AXI4-Lite pins below the row to the bias staging registers beside the bias macro, and with six groups the farthest register stood 30.0 um from its group, at the bound.
+- That gives 816 cells with 48 flip-flops. In the first layout (run 17) the farthest logic cell is 23.5 um from a group and the farthest control register 14.1 um, against the bounds of 35 and 30 um.
+- The spare sites are searched by row level, because the bias macro's cut leaves several rows at one height.
+
+Scan, clock and hold
+~~~~~~~~~~~~~~~~~~~~
+
+- 16 chains as in the two-pipe macro: 15 ``clk`` chains of 779 or 780 flip-flops and one ``ctl_clk`` chain of 391, stitched by strips from west to east.
+- The clock tree recipe is the two-pipe macro's. The tree is about half as large, so insertion and skew are expected below the two-pipe figures (310.8 ps and 46.4 ps at SS).
+- The hold cells are budgeted at 2,000. The ends that need them are the 1,099 SRAM inputs and the 537 west bus inputs. Release 1.3 spent 0.87 cells for each such end (2,392 for 2,735), which gives about 1,430 here, and the budget leaves a third on top. The first layout has 1,478.
+- The flow repairs hold to 8 ps at FF on estimated wires and to 6 ps in the routed ECO on extracted ones, as in the two-pipe macro. We aim at a sign-off hold slack of at least +2 ps at FF. The 8 ps hold uncertainty is inside every check already, so the margin above zero only covers the step from the flow's extraction to sign-off's, which was 3 to 5 ps in releases 1.3 and 2.0. A larger margin would add hold cells at the SRAM inputs, whose hold figures rest on the typical-only view and are estimates in any case.
+
+Timing and power
+~~~~~~~~~~~~~~~~
+
+- Every path class is the two-pipe macro's at the same period. The first layout meets 714 ps at SS with +14.3 ps in the flow's last session, with SLVT in the clock tree only (689 cells, 1.1%).
+- The power table of run 7 (two pipes, 119.8 mW) scaled by the counts gives about 63 mW: the macros by 7 of 14 (26.5 mW with the 1.5 mW each), the flip-flops and clock tree by 12,033 of 22,096 flip-flops (16.3 and 5.6 mW), and the logic and buffers by half the pipes and the whole spine (about 14 mW).
+  The bus registers switch with the bus traffic. The workload carries all eight heads' tokens and results, the traffic of the east end of the array, so the figure holds for every instance. We expect 62 to 66 mW against the goal of 67.5 mW. The figure rests on the typical-only macro view and is an estimate.
+
+What stays and what changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivative
+     - reason
+   * - RTL
+     - freeze 1.3, with the new top ``cisticola_attn_p1`` only (RTL freeze 3.0)
+     - ``PIPES`` = 1 is a parameter of the design, so no unit changes
+   * - clocks, constraints, port budgets, clock tree recipe, hold margins, power grid pitches, spare group contents
+     - as in the 1.4 GHz grade
+     - the requirements are the same
+   * - outline, macro places, pins, spine columns, spare groups
+     - this section
+     - the die is sized for one pipe
+   * - build folder, configuration, views
+     - ``build/cisticola_attn_p1``, ``signoff/cisticola_attn_p1.toml``, views named ``cisticola_attn_p1``
+     - the chip may hold both macros in one library
+
 Verification
 ------------
 
