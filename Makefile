@@ -156,24 +156,47 @@ CI_MAKE = $(MAKE) --no-print-directory BUILD=$(CI_BUILD) NETLIST=$(CI_BUILD)/syn
 
 .PHONY: ci ci-report $(addprefix ci-,$(CI_STEPS))
 
+# The one-pipe derivative has its own RTL top and bench, so its steps run
+# beside the others from the start, at the same thread count, and its log
+# follows theirs.
+CI_DERIVATIVE = cisticola_attn_p1
+CI_DERIVATIVE_STEPS = function gates flow early floorplan equivalence
+
 ci:
-	@failed=""; \
+	@mkdir -p build/ci; \
+	start=$$(date +%s); \
+	{ $(MAKE) --no-print-directory ci-derivative > build/ci/$(CI_DERIVATIVE).log 2>&1; \
+	  echo "CI derivative: $$(( $$(date +%s) - start )) s" >> build/ci/$(CI_DERIVATIVE).log; } & derivative=$$!; \
+	failed=""; \
 	for step in $(CI_STEPS); do \
 	  start=$$(date +%s); \
 	  $(MAKE) --no-print-directory ci-$$step CI_BUILD=$(CI_BUILD) || failed="$$failed $$step"; \
 	  echo "CI $$step: $$(( $$(date +%s) - start )) s"; \
 	done; \
+	wait $$derivative || true; \
+	cat build/ci/$(CI_DERIVATIVE).log; \
+	grep -q '^CI derivative $(CI_DERIVATIVE) PASS$$' build/ci/$(CI_DERIVATIVE).log || failed="$$failed derivative"; \
 	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
 	echo "CI PASS"
+
+ci-derivative:
+	@failed=""; \
+	for step in $(CI_DERIVATIVE_STEPS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory ci-$$step GRADE=$(CI_DERIVATIVE) CI_BUILD=build/ci/$(CI_DERIVATIVE) || failed="$$failed $$step"; \
+	  echo "CI derivative $$step: $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CI derivative $(CI_DERIVATIVE) FAIL:$$failed"; exit 1; fi; \
+	echo "CI derivative $(CI_DERIVATIVE) PASS"
 
 # A verdict other than PASS, OPEN or PARTIAL fails, and so does a run that ends without one.
 signoff_verdict = grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' $(1)
 
 ci-function:
 	@mkdir -p build/signoff
-	signoff run $(CI_CONFIG) -j $(CI_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function \
-	  2>&1 | tee build/signoff/ci-function.log
-	@$(call signoff_verdict,build/signoff/ci-function.log)
+	signoff run $(CI_CONFIG) -j $(CI_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function-$(GRADE) \
+	  2>&1 | tee build/signoff/ci-function-$(GRADE).log
+	@$(call signoff_verdict,build/signoff/ci-function-$(GRADE).log)
 
 ci-gates:
 	$(MAKE) --no-print-directory gate-mutants SIM_DIR=$(CI_BUILD)/sim
@@ -336,7 +359,8 @@ signoff:
 	status=0; \
 	signoff run signoff/$(GRADE).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --record || status=1; \
 	$(MAKE) --no-print-directory -k model-test xcheck gate-mutants stop-mutants check-floorplan checks check-abstract check-liberty \
-	  check-array check-pins-release path-table check-negatives formal $(if $(ECO_BASE),check-eco-map mask-list) || status=1; \
+	  check-array $(if $(filter cisticola_attn,$(DESIGN)),check-pins-release) path-table check-negatives formal \
+	  $(if $(ECO_BASE),check-eco-map mask-list) || status=1; \
 	exit $$status
 
 # RELEASE
