@@ -179,9 +179,20 @@ The sign-off figures name other areas: ``cell_area_um2`` is the standard cells a
      - 0
      - 38,455, 69%
      - :doc:`16_release_2_0`
+   * - 17
+     - RTL 6e4c75c, one-pipe derivative ``cisticola_attn_p1``, flow 1ebed94
+     - GDS, sign-off with the two-pipe testbench: ``bench`` FAIL (no ``cisticola_attn_p1`` dut), layout and timing checks pass
+     - +14.3 (sign-off +20.0)
+     - 0
+     - +6.2 (sign-off +4.0)
+     - 0
+     - 0
+     - 19,607, 68%
+     - :doc:`17_derivative_first_layout`
 
 Run 9 rebuilt the held-row survivor of the mutant check and made no layout, so it has no row in this table.
 Its record is "Run 9: the held-row mutant rebuilt".
 Run 13 made the CI equivalence step pass on the ECO netlist and made no new layout either; its record is "Run 13: CI's equivalence step on the ECO netlist".
 Run 14 timed release 1.3's layout at 1.6 GHz and tried the threshold swap on it without writing a layout; its record is "Run 14: release 1.3's layout at 1.6 GHz".
 Runs 15 and 16 are of the 1.6 GHz grade, whose slack is at 625 ps.
+Run 17 and later runs of the derivative have seven SRAMs (9,983 um2 of macros) in a core of 28,695 um2.
