@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run is the full-size design (two head pipes, 14 SRAMs) through the flow of its commit, at 4 threads.
+Every run is a full-size design through the flow of its commit, at 4 threads: the two-pipe macro (14 SRAMs) up to run 16, and the one-pipe derivative from run 17.
 Slack is the flow's own report at SS in ``func`` (5% derate, 21 ps setup and 8 ps hold uncertainty), after extraction for routed runs.
 Area is the flow's design area, standard cells (taps included, fill excluded) and the 19,966 um2 of macros together, and its share is that area over the core, the die less its 0.54 um margin (55,975 um2 from run 2 on).
 The sign-off figures name other areas: ``cell_area_um2`` is the standard cells alone, and ``core_area_um2`` (37,102 um2) is the area of the placement rows.
