@@ -62,7 +62,7 @@ equiv: $(NETLIST) $(EQ_NETLIST)
 	$(if $(filter 1,$(EQ_SCAN)),python3 tools/eqcheck/drop_port.py $(EQ_NETLIST) $(EQ_INPUTS)/synth.v $(TOP) scan_out,cp $(EQ_NETLIST) $(EQ_INPUTS)/synth.v)
 	$(if $(EQ_ECO_MAP),python3 tools/eqcheck/rename_registers.py $(EQ_INPUTS)/synth.v $(EQ_ECO_MAP) tools/eqcheck/registers.tsv $(EQ_INPUTS)/renamed.v && mv $(EQ_INPUTS)/renamed.v $(EQ_INPUTS)/synth.v)
 	cp -r $(SYN_DIR)/stages $(EQ_INPUTS)/stages
-	sed -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))|" tools/eqcheck/job.yaml > $(EQ_DIR)/job.yaml
+	sed -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))|" -e "s|@TOP@|$(TOP)|" tools/eqcheck/job.yaml > $(EQ_DIR)/job.yaml
 	$(if $(filter 1,$(EQ_SCAN)),echo 'constants: {scan_en: 0}' >> $(EQ_DIR)/job.yaml)
 	cd $(EQ_DIR) && /usr/bin/time -f 'wall %e s, peak %M kB' $(EQUIV) --config job.yaml 2>&1 | tee $(EQ_DIR)/equiv.log
 
