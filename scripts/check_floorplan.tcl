@@ -64,12 +64,25 @@ set slvt_share [expr {$cell_count ? 100.0 * $vt_count(SL) / $cell_count : 0.0}]
 check [expr {$slvt_share <= 28.0}] [format "SLVT %d of %d cells, %.1f%% (at most 28%%)" $vt_count(SL) $cell_count $slvt_share]
 
 # MACROS
-# Expected orientation by pipe and slot, with the pin edge that faces a channel.
-set expected_orient {
-  0,lo R180 0,hi MX 0,bias MX
-  1,lo MY 1,hi R0 1,bias R0
+# Each pipe has seven macros, and the pipes are counted by the names of their
+# cells. With two pipes, pipe 0 takes the north row and pipe 1 the south row.
+# A single pipe keeps its Q, K and V macros in the north row, and its bias
+# macro stands on the south edge in R0, facing a channel of its own.
+set pipe_ids {}
+foreach inst [$block getInsts] {
+  if {[regexp {g_pipe\\?\[([0-9]+)\\?\]} [$inst getName] -> pipe] && $pipe ni $pipe_ids} {
+    lappend pipe_ids $pipe
+  }
 }
-array set expected $expected_orient
+set pipes [llength $pipe_ids]
+if {$pipes == 1} {
+  array set expected {0,lo {R180 north} 0,hi {MX north} 0,bias {R0 south}}
+} else {
+  array set expected {
+    0,lo {R180 north} 0,hi {MX north} 0,bias {MX north}
+    1,lo {MY south} 1,hi {R0 south} 1,bias {R0 south}
+  }
+}
 set macros {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -88,9 +101,14 @@ foreach inst [$block getInsts] {
     check 0 "macro $name has no slot"
     continue
   }
+  if {![info exists expected($pipe,$slot)]} {
+    check 0 "macro $name has no place among $pipes pipes"
+    continue
+  }
   lappend macros [list $inst $pipe $slot]
 }
-check [expr {[llength $macros] == 14}] "[llength $macros] macros (14)"
+check [expr {$pipes in {1 2} && [llength $macros] == 7 * $pipes}] \
+  "[llength $macros] macros ([expr {7 * $pipes}] for [expr {$pipes == 1 ? "one pipe" : "$pipes pipes"}])"
 
 set core_llx [um [$core xMin]]
 set core_urx [um [$core xMax]]
@@ -117,10 +135,11 @@ foreach entry $macros {
   lassign $entry inst pipe slot
   set name [$inst getName]
   set orient [$inst getOrient]
-  check [expr {$orient eq $expected($pipe,$slot)}] "$name orientation $orient ($expected($pipe,$slot))"
+  lassign $expected($pipe,$slot) expected_orient edge
+  check [expr {$orient eq $expected_orient}] "$name orientation $orient ($expected_orient)"
   set box [$inst getBBox]
   lassign [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] llx lly urx ury
-  if {$pipe == 0} {
+  if {$edge eq "north"} {
     check [expr {$core_ury - $ury < 0.05}] "$name against the north core edge"
   } else {
     check [expr {$lly - $core_lly < 0.05}] "$name against the south core edge"
@@ -143,10 +162,8 @@ foreach entry $macros {
     }
   }
   check $clear "$name pins face an open channel"
-  if {$slot ne "bias" || $pin_west} {
-    check [covered $channel_llx [expr {max($lly, $core_lly)}] $channel_urx [expr {min($ury, $core_ury)}]] \
-      "$name channel carries a placement blockage"
-  }
+  check [covered $channel_llx [expr {max($lly, $core_lly)}] $channel_urx [expr {min($ury, $core_ury)}]] \
+    "$name channel carries a placement blockage"
 }
 
 # KEEP-OUTS

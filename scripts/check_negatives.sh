@@ -94,6 +94,13 @@ derive floorplan env FAULT_SOURCE="$build/3_place.odb" FAULT_DB="$out/turned_mac
   $pnr -no_splash -no_init -exit $cases/turn_macro.tcl
 expect floorplan_orientation 'FAIL  \S+u_macro orientation R0 \(R180\)' -- \
   env CHECK_DB="$out/turned_macro.odb" $pnr -no_splash -no_init -exit scripts/check_floorplan.tcl
+# The bias macro of pipe 0 turned, so that its pins face away from its channel
+# (R180 for one pipe, MY for two).
+derive floorplan_bias env FAULT_SOURCE="$build/3_place.odb" FAULT_DB="$out/turned_bias.odb" FAULT_MACRO=bias_table \
+  $pnr -no_splash -no_init -exit $cases/turn_macro.tcl
+expect floorplan_bias 'FAIL  \S+bias_table\S* orientation (R180 \(R0\)|MY \(MX\))' \
+  'FAIL  \S+bias_table\S* channel carries a placement blockage' -- \
+  env CHECK_DB="$out/turned_bias.odb" $pnr -no_splash -no_init -exit scripts/check_floorplan.tcl
 
 # SPARE CELLS
 derive spares env FAULT_SOURCE="$build/3_place.odb" FAULT_DB="$out/untied_spare.odb" \

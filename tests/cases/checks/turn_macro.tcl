@@ -2,12 +2,15 @@ read_db $::env(FAULT_SOURCE)
 set block [ord::get_db_block]
 
 # FAULT
-# The first SRAM by name is turned by 180 degrees in place, so that its pins
-# face away from the channel.
-set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
-  [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]]
+# The first SRAM by name, or the first whose name matches FAULT_MACRO, is
+# turned by 180 degrees in place, so that its pins face away from the channel.
+set pattern [expr {[info exists ::env(FAULT_MACRO)] ? $::env(FAULT_MACRO) : ""}]
+set macros [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isBlock] && [regexp -- $pattern [$inst getName]] ? $inst : [continue]}
+}]
+set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros]
 if {[llength $macros] == 0} {
-  error "no macro in $::env(FAULT_SOURCE)"
+  error "no macro matching '$pattern' in $::env(FAULT_SOURCE)"
 }
 set macro [lindex $macros 0]
 set box [$macro getBBox]
