@@ -18,3 +18,7 @@ set ::grade_start_utilization 63.0
 # the bias staging registers beside the bias macro on the south edge, so eight
 # control groups keep every one of them within the plan's reach.
 set ::grade_control_groups 8
+
+# ARRAY
+# The chip abuts eight one-pipe instances west to east, one head each.
+set ::grade_array_instances 8

@@ -1,7 +1,6 @@
 set design $::env(DESIGN)
 set corner $::env(ARRAY_CORNER)
 set out_dir $::env(ARRAY_DIR)
-set instances 4
 set tolerance 0.0005
 set nldm $::env(PLATFORM_DIR)/lib/NLDM
 file mkdir $out_dir
@@ -15,6 +14,16 @@ proc check {ok message} {
     incr failures
   }
 }
+
+# ARRAY SIZE
+# A grade's settings give the number of instances in the chip's row, four
+# unless they say otherwise. Every pipe of the row takes one of the network's
+# eight heads.
+if {[info exists ::env(GRADE_FILE)] && $::env(GRADE_FILE) ne ""} {
+  source $::env(GRADE_FILE)
+}
+set instances [expr {[info exists ::grade_array_instances] ? $::grade_array_instances : 4}]
+set heads 8
 
 # LIBRARIES
 # The model goes first, since the first library sets the units of the
@@ -95,14 +104,21 @@ if {[info exists ::env(ARRAY_TOP)] && $::env(ARRAY_TOP) ne ""} {
 # PITCH
 # The chip steps the instances by the die of the routed database, so the test
 # top takes its pitch from the DEF of that database, and the abstract that the
-# chip floorplan reads must have the same width.
+# chip floorplan reads must have the same width. The components of the same
+# DEF give the pipes of one instance, counted by their names.
 set units ""
 set pitch ""
+set pipe_ids {}
 set handle [open $::env(ARRAY_DIE_DEF)]
 while {[gets $handle line] >= 0} {
   regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units
   if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $line -> x1 y1 x2 y2]} {
     set pitch [expr {double($x2 - $x1) / $units}]
+  }
+  if {[regexp {^\s*- \S*g_pipe\\\[(\d+)\\\]} $line -> pipe] && $pipe ni $pipe_ids} {
+    lappend pipe_ids $pipe
+  }
+  if {[string match "END COMPONENTS*" $line]} {
     break
   }
 }
@@ -111,6 +127,7 @@ if {$units eq "" || $pitch eq ""} {
   puts "FAIL  no rectangular DIEAREA after the units in $::env(ARRAY_DIE_DEF)"
   exit 1
 }
+set pipes [llength $pipe_ids]
 for {set index 0} {$index < $instances} {incr index} {
   set origin(slice$index) [expr {$index * $pitch}]
 }
@@ -161,10 +178,16 @@ read_verilog $verilog
 link_design $top
 read_sdc scripts/array_check.sdc
 
+# COUNT
+puts "\n$instances abutted instances of $design, [expr {$pipes == 1 ? "one pipe" : "$pipes pipes"}] each"
+check [expr {$instances * $pipes == $heads}] "[expr {$instances * $pipes}] pipes in the row for the $heads heads"
+set placed [llength [get_cells -quiet -filter "ref_name == $design" *]]
+check [expr {$placed == $instances}] "$placed instances in the test top ($instances)"
+
 # ABUTMENT
 # Each east bus pin of an instance must be on one net with its partner on the
 # next instance and nothing else, and the two pin shapes must touch at the pitch.
-puts "\nFour abutted instances at a pitch of [format %.3f $pitch] um, abstract [file tail $::env(ARRAY_LEF)]"
+puts "\n$instances abutted instances at a pitch of [format %.3f $pitch] um, abstract [file tail $::env(ARRAY_LEF)]"
 check [expr {abs($pitch - $abstract_width) < $tolerance}] \
   [format "instance pitch %.3f um equals the die width %.3f um of the abstract" $pitch $abstract_width]
 set joined 0
@@ -223,7 +246,7 @@ for {set index 0} {$index < $instances - 1} {incr index} {
   set east slice[expr {$index + 1}]
   lappend links [get_pins [list $east/tok_in_* $east/res_in_*]]
 }
-puts "\nFour abutted instances at $corner, timed from [file tail $::env(ARRAY_LIBERTY)]"
+puts "\n$instances abutted instances at $corner, timed from [file tail $::env(ARRAY_LIBERTY)]"
 puts [format "%-28s %12s %12s" paths setup_ps hold_ps]
 set missed {}
 foreach {label through} [list "between instances" [concat {*}$links] "all" {}] {
@@ -257,8 +280,8 @@ foreach side {max min} {
 }
 check_setup -verbose -unconstrained_endpoints
 if {$failures} {
-  puts "array_check $corner: $failures failed"
+  puts "array_check $corner: $instances instances, $failures failed"
   exit 1
 }
-puts "array_check $corner: abutment checked, setup and hold met"
+puts "array_check $corner: $instances instances, abutment checked, setup and hold met"
 exit 0

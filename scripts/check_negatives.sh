@@ -123,10 +123,11 @@ expect liberty_arc 'FAIL  \S+ setup_rise: layout [-0-9.]+, model [-0-9.]+, diffe
   env CHECK_CORNER=SS CHECK_SIDE=model CHECK_TABLE="$out/liberty/shifted_SS.txt" CHECK_LIBERTY="$views/${design}_SS.lib" \
   $sta -no_splash -threads 2 -exit scripts/check_liberty.tcl
 
-# FOUR-INSTANCE ARRAY
+# ARRAY OF INSTANCES
 array=(env ARRAY_CORNER=SS ARRAY_LIBERTY="$views/${design}_SS.lib" ARRAY_ARRIVAL="$views/${design}_SS.arrival"
   ARRAY_DIE_DEF="$build/6_final.def")
-expect array_pitch 'FAIL  instance pitch [0-9.]+ um equals the die width [0-9.]+ um of the abstract' 'array_check SS: 1 failed' -- \
+expect array_pitch 'FAIL  instance pitch [0-9.]+ um equals the die width [0-9.]+ um of the abstract' \
+  'array_check SS: [0-9]+ instances, 1 failed' -- \
   "${array[@]}" ARRAY_LEF="$out/abstract/wide_die.lef" ARRAY_DIR="$out/array_pitch" \
   $sta -no_splash -threads 2 -exit scripts/array_check.tcl
 # The buffered top is derived from the one that a run on the views writes,
@@ -137,6 +138,11 @@ rm -f "$out/array_top/${design}_array.v"
 derive array_buffer python3 $cases/derive.py array-top "$out/array_top/${design}_array.v" "$out/array_top/buffered.v"
 expect array_buffer 'FAIL  [0-9]+ east bus pins joined directly to the west pin of the next instance, 1 not \(first: slice1/tok_out_valid\)' -- \
   "${array[@]}" ARRAY_LEF="$views/$design.lef" ARRAY_DIR="$out/array_buffer" ARRAY_TOP="$out/array_top/buffered.v" \
+  $sta -no_splash -threads 2 -exit scripts/array_check.tcl
+# Settings that give three instances, which cover three or six heads of eight.
+{ cat "${GRADE_FILE:-/dev/null}"; echo "set ::grade_array_instances 3"; } > "$out/array_count.tcl"
+expect array_count 'FAIL  [36] pipes in the row for the 8 heads' 'array_check SS: 3 instances, 1 failed' -- \
+  "${array[@]}" GRADE_FILE="$out/array_count.tcl" ARRAY_LEF="$views/$design.lef" ARRAY_DIR="$out/array_count" \
   $sta -no_splash -threads 2 -exit scripts/array_check.tcl
 
 # FOUR-STATE CHECK AFTER RESET
