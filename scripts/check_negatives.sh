@@ -155,6 +155,15 @@ expect xcheck 'XCHECK FAIL [0-9]+: tok_out_valid [01] res_out_valid x' 'xcheck: 
 expect ci_gate 'FAIL  unrouted_nets 3 \(no pending row flow_unrouted' -- \
   python3 scripts/ci_gate.py $cases/unrouted_gate.txt /dev/null
 
+# NAMES UNDER ANOTHER TOP
+# The final netlist with its hierarchy moved under u_block, beside the final
+# layout, so that the path table and the power report find no units by name.
+derive hierarchy python3 $cases/derive.py hierarchy "$build/6_final.v" "$out/hierarchy/6_final.v"
+ln -sf "$(cd "$build" && pwd)/6_final.def" "$(cd "$build" && pwd)/6_final.spef" "$out/hierarchy/"
+expect path_table 'FAIL  no path in the groups: bus spine, slave, pipe control' -- \
+  env PATH_NETLIST="$out/hierarchy/6_final.v" PATH_SPEF= PATH_TABLE="$out/path_table.txt" \
+  $sta -no_splash -threads 2 -exit scripts/path_table.tcl
+
 # POWER REPORT
 expect power_saif 'FAIL  activity file .*truncated.saif not read' 'power_report: FAIL' -- \
   env POWER_DIR="$out/power_report" python3 scripts/power_report.py "$build" 6_final --saif $cases/power_report/truncated.saif

@@ -6,11 +6,11 @@
 # where it starts and ends.
 #
 # PATH_NETLIST  routed netlist (6_final.v)
-# PATH_SPEF     its parasitics at SS
+# PATH_SPEF     its parasitics at SS, or empty to time without them
 # GRADE_FILE    the grade's settings file, as the constraints read it, or
 #               empty for the 1.4 GHz grade
 # PATH_TABLE    output: one row a group, then the worst path of each group
-set design cisticola_attn
+set design $::env(DESIGN)
 set nldm $::env(PLATFORM_DIR)/lib/NLDM
 set table $::env(PATH_TABLE)
 
@@ -29,15 +29,30 @@ link_design $design
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(PATH_SPEF)
-# The port budgets pick their reference register by the extracted arrival.
-read_sdc constraints/func.sdc
+if {$::env(PATH_SPEF) ne ""} {
+  read_spef $::env(PATH_SPEF)
+  # The port budgets pick their reference register by the extracted arrival.
+  read_sdc constraints/func.sdc
+}
 set period [get_property [get_clocks clk] period]
 
 # GROUPS
 # The first rule that matches a path names its group. Names are those of the
-# flat netlist, where a register keeps its RTL name.
+# flat netlist, where a register keeps its RTL name. A derivative's top holds
+# the block as u_attn, so its names carry that prefix.
+set rules {
+  {\.u_score\.}                                                  {score unit}
+  {\.u_bias\.}                                                   {bias gather and select}
+  {\.u_softmax\.(score|ceiling|maximum|score_floor|score_fraction|shift_2)} {running maximum}
+  {\.u_softmax\.}                                                {exp2 and probability}
+  {\.u_accum\.}                                                  {P.V accumulate}
+  {\.u_normalizer\.}                                             {normalizer}
+  {^(u_attn\.)?(u_spine|u_egress|u_tap)\.}                       {bus spine}
+  {^(u_attn\.)?(u_regs|u_bridge)\.}                              {slave}
+  {^(u_attn\.)?g_pipe\[\d\]\.u_pipe\.}                           {pipe control}
+}
 proc group_of {start end start_clock end_clock} {
+  global rules
   if {$start_clock ne $end_clock && $start_clock ne "" && $end_clock ne ""} {
     return "crossing $start_clock to $end_clock"
   }
@@ -60,17 +75,6 @@ proc group_of {start end start_clock end_clock} {
     if {[regexp {^(rst_n|ctl_rst_n)} $name]} {
       return "resets"
     }
-  }
-  set rules {
-    {\.u_score\.}                                                  {score unit}
-    {\.u_bias\.}                                                   {bias gather and select}
-    {\.u_softmax\.(score|ceiling|maximum|score_floor|score_fraction|shift_2)} {running maximum}
-    {\.u_softmax\.}                                                {exp2 and probability}
-    {\.u_accum\.}                                                  {P.V accumulate}
-    {\.u_normalizer\.}                                             {normalizer}
-    {^(u_spine|u_egress|u_tap)\.}                                  {bus spine}
-    {^(u_regs|u_bridge)\.}                                         {slave}
-    {^g_pipe\[\d\]\.u_pipe\.}                                      {pipe control}
   }
   foreach {pattern name} $rules {
     if {[regexp $pattern $end]} {
@@ -167,3 +171,16 @@ foreach group $order {
 }
 close $handle
 puts [exec sed -n {1,/^$/p} $table]
+
+# Every stage of the design has endpoints, so a group without any means that
+# its rule no longer matches the names.
+set absent {}
+foreach {pattern name} $rules {
+  if {![info exists worst($name)]} {
+    lappend absent $name
+  }
+}
+if {[llength $absent]} {
+  puts "FAIL  no path in the groups: [join $absent {, }]"
+  exit 1
+}

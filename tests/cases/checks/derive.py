@@ -109,7 +109,21 @@ def egress_reset(source, target):
     print(f"{target}: count reset removed")
 
 
-COMMANDS = {"abstract": abstract, "array-top": array_top, "liberty-table": liberty_table, "egress-reset": egress_reset}
+# NETLIST UNDER ANOTHER TOP
+# Every hierarchical name moves under u_block, as if another top held the
+# block, so that the checks that sort cells by name find none of its units.
+def hierarchy(source, target):
+    text = Path(source).read_text()
+    text, count = re.subn(r"\\(?:u_attn\.)?(?=\S*\.)", r"\\u_block.", text)
+    if count == 0:
+        fail(f"no hierarchical name in {source}")
+    Path(target).parent.mkdir(parents=True, exist_ok=True)
+    Path(target).write_text(text)
+    print(f"{target}: {count} names moved under u_block")
+
+
+COMMANDS = {"abstract": abstract, "array-top": array_top, "liberty-table": liberty_table, "egress-reset": egress_reset,
+            "hierarchy": hierarchy}
 
 if __name__ == "__main__":
     if len(sys.argv) != 4 or sys.argv[1] not in COMMANDS:
