@@ -167,6 +167,8 @@ expect path_table 'FAIL  no path in the groups: bus spine, slave, pipe control' 
 # POWER REPORT
 expect power_saif 'FAIL  activity file .*truncated.saif not read' 'power_report: FAIL' -- \
   env POWER_DIR="$out/power_report" python3 scripts/power_report.py "$build" 6_final --saif $cases/power_report/truncated.saif
+expect power_units 'FAIL  no pipe in the instance names of .*hierarchy/6_final.v' 'power_report: FAIL' -- \
+  env POWER_DIR="$out/power_units" python3 scripts/power_report.py "$out/hierarchy" 6_final --default-activity
 
 # RELEASE RECORD
 mkdir -p "$out/release"

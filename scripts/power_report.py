@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import hashlib
+import json
 import os
 import re
 import subprocess
@@ -32,7 +33,7 @@ def grade_periods():
 
 PERIODS_PS = grade_periods()
 PERIOD_NS = PERIODS_PS["core"] / 1000.0
-BENCH_FILES = [os.path.join(ROOT, "tb", name) for name in ("attn_bench_pkg.sv", "cisticola_attn_tb.sv")]
+DESIGN_JSON = os.path.join(ROOT, os.environ.get("DESIGN_JSON") or "design.json")
 SAIF_SCOPE = "TOP/tb/dut"
 UNANNOTATED_LIMIT = 0.01
 TOTAL_TOLERANCE = 0.001
@@ -48,8 +49,11 @@ CLASSES = ["SRAM macros (view)", "SRAM output nets", "SRAM fixed adder", "flip-f
 CLASS_LABELS = dict(zip(CLASSES, ["SRAM", "SRAM nets", "SRAM fixed", "flops", "tree", "gates", "hold", "repair",
                                   "logic"]))
 PIPE_UNITS = ["u_tap", "u_score", "u_bias", "u_softmax", "u_accum", "u_normalizer", "macros", "sequencer"]
-UNITS = ([f"g_pipe[{pipe}].{unit}" for pipe in (0, 1) for unit in PIPE_UNITS]
-         + ["u_spine", "u_egress", "u_regs, u_bridge", "reset synchronizers", "spare cells", "clock tree", "no unit"])
+SHARED_UNITS = ["u_spine", "u_egress", "u_regs, u_bridge", "reset synchronizers", "spare cells", "clock tree",
+                "no unit"]
+# A derivative's top holds the block as u_attn, and the units keep the block's names.
+BLOCK_PREFIX = re.compile(r"^u_attn\.")
+PIPE_NAME = re.compile(r"^(?:u_attn\.)?g_pipe\[(\d+)\]\.")
 
 
 def fail(message):
@@ -211,7 +215,12 @@ def cell_class(name, cell, graph, clock_nets):
     return "other logic"
 
 
+def unit_names(pipes):
+    return [f"g_pipe[{pipe}].{unit}" for pipe in pipes for unit in PIPE_UNITS] + SHARED_UNITS
+
+
 def named_unit(name):
+    name = BLOCK_PREFIX.sub("", name)
     found = re.match(r"g_pipe\[(\d+)\]\.u_pipe\.(\w+)", name)
     if found:
         pipe, part = found.groups()
@@ -370,13 +379,23 @@ def trace_ports_only(path):
     open(path, "w").write(re.sub(r"^module .*?^endmodule", quiet, text, flags=re.S | re.M))
 
 
+# The design file names the bench files and defines. Its SRAM models come
+# with the cell models.
+def bench_sources():
+    bench = json.load(open(need(DESIGN_JSON, "design file")))["bench"]
+    files = [os.path.join(ROOT, name) for name in bench["files"] if not name.startswith("models/")]
+    defines = [f"-D{name}={value}" for name, value in (bench.get("defines") or {}).items()]
+    return files, defines
+
+
 def build_bench(netlist, cells, text, sim, times):
+    bench_files, defines = bench_sources()
     simulated = scan_flush.legal_copy(netlist, text, cells, sim)
     main = os.path.join(sim, "power_main.cpp")
     open(main, "w").write(MAIN)
     models = scan_flush.write_models(cells, sim)
     trace_ports_only(models[0])
-    sources = models + [simulated] + BENCH_FILES + [main]
+    sources = models + [simulated] + bench_files + [main]
     objects = os.path.join(sim, "obj")
     # Cold code runs once, and gcc takes minutes a file on the trace
     # declarations unless it is built at -O0.
@@ -384,7 +403,8 @@ def build_bench(netlist, cells, text, sim, times):
                        "--trace-saif", "--trace-underscore", "--output-split-cfuncs", "1000",
                        "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD",
                        "-MAKEFLAGS", "OPT_FAST=-O1", "-MAKEFLAGS", "OPT_SLOW=-O0",
-                       "--top-module", "tb", "--prefix", "Vbench", "-Mdir", objects, "-o", "power_bench"] + sources
+                       "--top-module", "tb", "--prefix", "Vbench", "-Mdir", objects, "-o", "power_bench"]
+    compile_command += defines + sources
     # A build of the same sources and command is kept, since it takes minutes.
     bench = os.path.join(objects, "power_bench")
     digest = hashlib.md5(" ".join(compile_command).encode())
@@ -557,8 +577,8 @@ def sram_output_power(path, saif, seconds):
     return power, counted
 
 
-def sram_adder(rows):
-    limits_path = need(os.path.join(ROOT, "signoff", "cisticola_attn.limits.toml"), "limits file")
+def sram_adder(rows, top):
+    limits_path = need(os.path.join(ROOT, "signoff", f"{top}.limits.toml"), "limits file")
     limits = tomllib.load(open(limits_path, "rb"))
     adder = limits["power"]["macro_mw"]
     extra = {}
@@ -587,7 +607,7 @@ def write_tsv(path, header, rows):
             handle.write("\t".join(str(value) for value in row) + "\n")
 
 
-def tabulate(rows, classes, unit_of, rule, extras):
+def tabulate(rows, classes, unit_of, rule, extras, units):
     by_class = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
     by_unit = defaultdict(lambda: defaultdict(float))
     instance_rows = []
@@ -614,10 +634,10 @@ def tabulate(rows, classes, unit_of, rule, extras):
     class_rows.append(["total", sum(entry[0] for entry in by_class.values())]
                       + [f"{sum(entry[index] for entry in by_class.values()):.2f}" for index in range(1, 5)])
     unit_rows = []
-    for unit in UNITS:
+    for unit in units:
         values = [by_unit[unit][group] for group in CLASSES]
         unit_rows.append([unit] + [f"{value:.2f}" for value in values] + [f"{sum(values):.2f}"])
-    unit_rows.append(["total"] + [f"{sum(by_unit[unit][group] for unit in UNITS):.2f}" for group in CLASSES]
+    unit_rows.append(["total"] + [f"{sum(by_unit[unit][group] for unit in units):.2f}" for group in CLASSES]
                      + [f"{sum(entry[4] for entry in by_class.values()):.2f}"])
     return class_rows, unit_rows, instance_rows, sum(entry[4] for entry in by_class.values())
 
@@ -654,6 +674,9 @@ def main():
     top, ports, cells, loads, text = scan_flush.read_netlist(netlist)
     cells = {name.lstrip("\\"): entry for name, entry in cells.items()}
     add_macro_buses(text, cells)
+    pipes = sorted({int(found.group(1)) for found in map(PIPE_NAME.match, cells) if found})
+    if not pipes:
+        fail(f"no pipe in the instance names of {netlist}")
     vts = design_vts(cells)
     graph = Graph(cells, loads, pin_directions(vts))
     clock_nets = graph.clock_nets(["clk", "ctl_clk"])
@@ -717,10 +740,11 @@ def main():
                  f"{100 * UNANNOTATED_LIMIT:g}% (first: {' '.join(unannotated[:5])})")
 
     # TABLES
-    fixed = sram_adder(rows)
+    fixed = sram_adder(rows, top)
     sram_nets, counted = sram_output_power(table + ".macro_nets", saif, seconds)
     class_rows, unit_rows, instance_rows, grand_total = tabulate(
-        rows, classes, unit_of, rule, [("SRAM output nets", 2, sram_nets), ("SRAM fixed adder", 3, fixed)])
+        rows, classes, unit_of, rule, [("SRAM output nets", 2, sram_nets), ("SRAM fixed adder", 3, fixed)],
+        unit_names(pipes))
     class_header = ["class", "cells", "internal", "switching", "leakage", "total"]
     unit_header = ["unit"] + [CLASS_LABELS[group] for group in CLASSES] + ["total"]
     write_tsv(os.path.join(work, "classes.tsv"), class_header, class_rows)
