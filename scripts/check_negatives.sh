@@ -175,6 +175,11 @@ mkdir -p "$out/release"
 cp "$views/$design.lef" "$out/release/"
 expect release_missing "FAIL  view $design.v is missing" -- \
   python3 scripts/release_record.py --output "$out/release/table.rst" "$out/release" "$design.lef" "$design.v"
+# Figures from a layout whose report of the routed ECO stops before its hold paths.
+figures=$cases/release_figures
+expect release_figures 'FAIL  stage 5_2_eco: no min path in \S+5_2_eco.rpt' 'release_record: 1 figures missing' -- \
+  python3 scripts/release_record.py --output "$out/release/figures_views.rst" --figures "$out/release/figures.rst" \
+  --build $figures/layout --reference-power $figures/reference/units.tsv --design fixture $figures/views fixture.lef
 
 # PINS AGAINST RELEASE 1.3
 # The bad abstracts are compared with a table of the abstract that they are

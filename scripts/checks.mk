@@ -17,7 +17,8 @@ check-clock-tree: $(BUILD)/6_final.odb
 	done; done; exit $$status
 
 check-vt: $(BUILD)/6_final.odb
-	CHECK_DB=$< $(PNR) -no_splash -no_init -threads 2 -exit scripts/check_vt.tcl
+	@mkdir -p $(CHECK_DIR)
+	CHECK_DB=$< $(PNR) -no_splash -no_init -threads 2 -exit scripts/check_vt.tcl | tee $(CHECK_DIR)/vt.log
 
 check-pins: $(BUILD)/6_final.def
 	$(PYTHON_EXE) scripts/check_pins.py $<
@@ -51,10 +52,18 @@ check-negatives: $(BUILD)/6_final.odb $(BUILD)/3_place.odb
 	  bash scripts/check_negatives.sh
 
 # RELEASE RECORD
-# The record takes the views as they stand, and fails on a missing one.
+# The record takes the views as they stand, and fails on a missing one. With
+# RELEASE_FIGURES set it also writes the build's figures, from the flow's
+# reports and the output of check-vt, power-report and check-array, with power
+# by unit against POWER_REFERENCE (the units.tsv of another macro's report).
 RELEASE_TABLE ?= $(VIEWS)/release_views.rst
+RELEASE_FIGURES ?=
+POWER_REFERENCE ?=
+release_figures = --figures $(RELEASE_FIGURES) --build $(BUILD) --checks $(CHECK_DIR) --design $(DESIGN) \
+  --reference-power $(POWER_REFERENCE)
 release-record:
-	python3 scripts/release_record.py --output $(RELEASE_TABLE) $(VIEWS) $(notdir $(VIEW_FILES))
+	python3 scripts/release_record.py --output $(RELEASE_TABLE) $(if $(RELEASE_FIGURES),$(release_figures)) \
+	  $(VIEWS) $(notdir $(VIEW_FILES))
 
 # PATH TABLE
 # The worst setup path of each stage and interface at SS on the final layout.
