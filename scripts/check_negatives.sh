@@ -187,8 +187,11 @@ expect release_figures 'FAIL  stage 5_2_eco: no min path in \S+5_2_eco.rpt' 'rel
 derive pins python3 tests/cases/pins/derive.py "$views/$design.lef" "$out/pins"
 derive pins_table python3 scripts/compare_pins.py table "$views/$design.lef" "$out/pins/table.tsv"
 pins=(python3 scripts/compare_pins.py compare "$out/pins/table.tsv")
-expect pins_moved 'DIFF  tok_in_valid: shape moved by \(\+0, \+0\.212\) um' 'DIFF  tok_in_valid: west edge position' \
-  'PINS DIFFER: 2 differences' -- "${pins[@]}" "$out/pins/moved_pin.lef"
+# The moved pin passes its neighbour on the west edge only where that one
+# stands less than 0.212 um above it, as in the two-pipe abstract, so the order
+# may differ as well.
+expect pins_moved 'DIFF  tok_in_valid: shape moved by \(\+0, \+0\.212\) um' 'PINS DIFFER: [12] differences' -- \
+  "${pins[@]}" "$out/pins/moved_pin.lef"
 expect pins_layer 'DIFF  res_in_valid: layer M6 -> M4' 'PINS DIFFER: 1 differences' -- "${pins[@]}" "$out/pins/other_layer.lef"
 expect pins_swapped 'DIFF  res_out_half: PIN entry' 'DIFF  res_in_half: PIN entry' 'PINS DIFFER: 2 differences' -- \
   "${pins[@]}" "$out/pins/swapped_pins.lef"
