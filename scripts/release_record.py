@@ -172,8 +172,8 @@ def figures_text(build, checks, views, design, reference):
     groups, spare_count, logic, logic_cell, control, control_cell = spares
     lines += ["", "Cells", "~~~~~", ""]
     lines += list_table(["figure", "value"], [
-        ["SLVT share", f"{slvt_share:.1f}% of {cells:,} cells ({slvt:,}), "
-                       f"{slvt_tree:,} of the {tree:,} in the clock tree"],
+        ["SLVT share", f"{slvt_share:.1f}% of {cells:,} cells: {slvt:,} SLVT cells, "
+                       f"{slvt_tree:,} of them in the clock tree of {tree:,}"],
         ["hold cells", f"{hold_count:,}, {hold_area:.1f} um2"],
         ["spare cells", f"{spare_count:,} in {groups} groups"],
         ["spare reach at placement", f"logic cells {logic:.1f} um (``{logic_cell}``), "
