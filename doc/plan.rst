@@ -682,7 +682,7 @@ Where the enable is the access signal itself (the SRAM gates and the west bus ga
 Every one of these 57 mutants must fail on a message of the checks.
 The checks do not run in scan mode, before the first reset, or on the netlist.
 
-Our own scripts cover what the sign-off command does not measure: the four-state check after reset (``make xcheck``), the scan flush through all 16 chains (``make scan-flush``), insertion delay, skew and clock slew per mode and corner (``make check-clock-tree``), the SLVT share (``make check-vt``), pin sides, layers and level partners on the DEF and the LEF abstract (``make check-pins``, ``make check-abstract``), the floorplan and scan targets (``make check-floorplan``), the Liberty models against full timing (``make check-liberty``) and the four-instance array (``make check-array``).
+Our own scripts cover what the sign-off command does not measure: the four-state check after reset (``make xcheck``), the scan flush through all 16 chains (``make scan-flush``), insertion delay, skew and clock slew per mode and corner (``make check-clock-tree``), the SLVT share (``make check-vt``), pin sides, layers and level partners on the DEF and the LEF abstract (``make check-pins``, ``make check-abstract``), the floorplan and scan targets (``make check-floorplan``), the Liberty models against full timing (``make check-liberty``) and the array of abutted instances, four or as many as the grade's settings give (``make check-array``).
 ``make check-negatives`` runs each of these on its bad inputs in ``tests/cases/checks`` and fails unless every one fails for its reason.
 
 RTL freeze
