@@ -94,6 +94,13 @@ derive floorplan env FAULT_SOURCE="$build/3_place.odb" FAULT_DB="$out/turned_mac
   $pnr -no_splash -no_init -exit $cases/turn_macro.tcl
 expect floorplan_orientation 'FAIL  \S+u_macro orientation R0 \(R180\)' -- \
   env CHECK_DB="$out/turned_macro.odb" $pnr -no_splash -no_init -exit scripts/check_floorplan.tcl
+# The bias macro of pipe 0 turned, so that its pins face away from its channel
+# (R180 for one pipe, MY for two).
+derive floorplan_bias env FAULT_SOURCE="$build/3_place.odb" FAULT_DB="$out/turned_bias.odb" FAULT_MACRO=bias_table \
+  $pnr -no_splash -no_init -exit $cases/turn_macro.tcl
+expect floorplan_bias 'FAIL  \S+bias_table\S* orientation (R180 \(R0\)|MY \(MX\))' \
+  'FAIL  \S+bias_table\S* channel carries a placement blockage' -- \
+  env CHECK_DB="$out/turned_bias.odb" $pnr -no_splash -no_init -exit scripts/check_floorplan.tcl
 
 # SPARE CELLS
 derive spares env FAULT_SOURCE="$build/3_place.odb" FAULT_DB="$out/untied_spare.odb" \
@@ -116,10 +123,11 @@ expect liberty_arc 'FAIL  \S+ setup_rise: layout [-0-9.]+, model [-0-9.]+, diffe
   env CHECK_CORNER=SS CHECK_SIDE=model CHECK_TABLE="$out/liberty/shifted_SS.txt" CHECK_LIBERTY="$views/${design}_SS.lib" \
   $sta -no_splash -threads 2 -exit scripts/check_liberty.tcl
 
-# FOUR-INSTANCE ARRAY
+# ARRAY OF INSTANCES
 array=(env ARRAY_CORNER=SS ARRAY_LIBERTY="$views/${design}_SS.lib" ARRAY_ARRIVAL="$views/${design}_SS.arrival"
   ARRAY_DIE_DEF="$build/6_final.def")
-expect array_pitch 'FAIL  instance pitch [0-9.]+ um equals the die width [0-9.]+ um of the abstract' 'array_check SS: 1 failed' -- \
+expect array_pitch 'FAIL  instance pitch [0-9.]+ um equals the die width [0-9.]+ um of the abstract' \
+  'array_check SS: [0-9]+ instances, 1 failed' -- \
   "${array[@]}" ARRAY_LEF="$out/abstract/wide_die.lef" ARRAY_DIR="$out/array_pitch" \
   $sta -no_splash -threads 2 -exit scripts/array_check.tcl
 # The buffered top is derived from the one that a run on the views writes,
@@ -130,6 +138,11 @@ rm -f "$out/array_top/${design}_array.v"
 derive array_buffer python3 $cases/derive.py array-top "$out/array_top/${design}_array.v" "$out/array_top/buffered.v"
 expect array_buffer 'FAIL  [0-9]+ east bus pins joined directly to the west pin of the next instance, 1 not \(first: slice1/tok_out_valid\)' -- \
   "${array[@]}" ARRAY_LEF="$views/$design.lef" ARRAY_DIR="$out/array_buffer" ARRAY_TOP="$out/array_top/buffered.v" \
+  $sta -no_splash -threads 2 -exit scripts/array_check.tcl
+# Settings that give three instances, which cover three or six heads of eight.
+{ cat "${GRADE_FILE:-/dev/null}"; echo "set ::grade_array_instances 3"; } > "$out/array_count.tcl"
+expect array_count 'FAIL  [36] pipes in the row for the 8 heads' 'array_check SS: 3 instances, 1 failed' -- \
+  "${array[@]}" GRADE_FILE="$out/array_count.tcl" ARRAY_LEF="$views/$design.lef" ARRAY_DIR="$out/array_count" \
   $sta -no_splash -threads 2 -exit scripts/array_check.tcl
 
 # FOUR-STATE CHECK AFTER RESET
@@ -142,15 +155,31 @@ expect xcheck 'XCHECK FAIL [0-9]+: tok_out_valid [01] res_out_valid x' 'xcheck: 
 expect ci_gate 'FAIL  unrouted_nets 3 \(no pending row flow_unrouted' -- \
   python3 scripts/ci_gate.py $cases/unrouted_gate.txt /dev/null
 
+# NAMES UNDER ANOTHER TOP
+# The final netlist with its hierarchy moved under u_block, beside the final
+# layout, so that the path table and the power report find no units by name.
+derive hierarchy python3 $cases/derive.py hierarchy "$build/6_final.v" "$out/hierarchy/6_final.v"
+ln -sf "$(cd "$build" && pwd)/6_final.def" "$(cd "$build" && pwd)/6_final.spef" "$out/hierarchy/"
+expect path_table 'FAIL  no path in the groups: bus spine, slave, pipe control' -- \
+  env PATH_NETLIST="$out/hierarchy/6_final.v" PATH_SPEF= PATH_TABLE="$out/path_table.txt" \
+  $sta -no_splash -threads 2 -exit scripts/path_table.tcl
+
 # POWER REPORT
 expect power_saif 'FAIL  activity file .*truncated.saif not read' 'power_report: FAIL' -- \
   env POWER_DIR="$out/power_report" python3 scripts/power_report.py "$build" 6_final --saif $cases/power_report/truncated.saif
+expect power_units 'FAIL  no pipe in the instance names of .*hierarchy/6_final.v' 'power_report: FAIL' -- \
+  env POWER_DIR="$out/power_units" python3 scripts/power_report.py "$out/hierarchy" 6_final --default-activity
 
 # RELEASE RECORD
 mkdir -p "$out/release"
 cp "$views/$design.lef" "$out/release/"
 expect release_missing "FAIL  view $design.v is missing" -- \
   python3 scripts/release_record.py --output "$out/release/table.rst" "$out/release" "$design.lef" "$design.v"
+# Figures from a layout whose report of the routed ECO stops before its hold paths.
+figures=$cases/release_figures
+expect release_figures 'FAIL  stage 5_2_eco: no min path in \S+5_2_eco.rpt' 'release_record: 1 figures missing' -- \
+  python3 scripts/release_record.py --output "$out/release/figures_views.rst" --figures "$out/release/figures.rst" \
+  --build $figures/layout --reference-power $figures/reference/units.tsv --design fixture $figures/views fixture.lef
 
 # PINS AGAINST RELEASE 1.3
 # The bad abstracts are compared with a table of the abstract that they are
@@ -158,8 +187,11 @@ expect release_missing "FAIL  view $design.v is missing" -- \
 derive pins python3 tests/cases/pins/derive.py "$views/$design.lef" "$out/pins"
 derive pins_table python3 scripts/compare_pins.py table "$views/$design.lef" "$out/pins/table.tsv"
 pins=(python3 scripts/compare_pins.py compare "$out/pins/table.tsv")
-expect pins_moved 'DIFF  tok_in_valid: shape moved by \(\+0, \+0\.212\) um' 'DIFF  tok_in_valid: west edge position' \
-  'PINS DIFFER: 2 differences' -- "${pins[@]}" "$out/pins/moved_pin.lef"
+# The moved pin passes its neighbour on the west edge only where that one
+# stands less than 0.212 um above it, as in the two-pipe abstract, so the order
+# may differ as well.
+expect pins_moved 'DIFF  tok_in_valid: shape moved by \(\+0, \+0\.212\) um' 'PINS DIFFER: [12] differences' -- \
+  "${pins[@]}" "$out/pins/moved_pin.lef"
 expect pins_layer 'DIFF  res_in_valid: layer M6 -> M4' 'PINS DIFFER: 1 differences' -- "${pins[@]}" "$out/pins/other_layer.lef"
 expect pins_swapped 'DIFF  res_out_half: PIN entry' 'DIFF  res_in_half: PIN entry' 'PINS DIFFER: 2 differences' -- \
   "${pins[@]}" "$out/pins/swapped_pins.lef"
