@@ -15,7 +15,7 @@ package attn_bench_pkg;
   localparam logic [11:0] REG_PIPE_STATUS = 12'h04C;
   localparam int          PIPE_STRIDE     = 16;
 
-  localparam logic [31:0] INFO_VALUE = 32'h4341_0002;
+  localparam logic [15:0] INFO_ID = 16'h4341;       // INFO [31:16]
 
   // ERROR BITS PER PIPE
   localparam int ERR_TOKEN_OVERRUN  = 0;

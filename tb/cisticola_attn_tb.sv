@@ -72,7 +72,15 @@ module tb;
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
 
+`ifdef ONE_PIPE
+  localparam int PIPES = 1;
+
+  cisticola_attn_p1 dut (
+`else
+  localparam int PIPES = 2;
+
   cisticola_attn dut (
+`endif
     .clk           (clk),
     .ctl_clk       (ctl_clk),
     .rst_n         (rst_n),
@@ -120,6 +128,8 @@ module tb;
     .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
+
+  localparam logic [31:0] INFO_VALUE = {INFO_ID, 16'(PIPES)};
 
   // BENCH STATE
   int          error_count;
@@ -499,6 +509,7 @@ module tb;
   result_beat_t result_sent [0:7];
   int           foreign_results_passed;
   int           tokens_passed;
+  int           slots_to_fill;                  // idle result slots that must carry a beat of this instance
 
   always @(posedge clk) begin : bus_monitor
     token_beat_t  token_in;
@@ -537,9 +548,15 @@ module tb;
         else if (result_in.valid && !lost) begin
           if (result_out !== result_in) fail($sformatf("foreign result beat head %0d index %0d half %0d changed or replaced", result_in.head, result_in.index, result_in.half));
           else foreign_results_passed = foreign_results_passed + 1;
-        end else take_result(result_out);
+        end else begin
+          take_result(result_out);
+          if (slots_to_fill > 0) slots_to_fill = slots_to_fill - 1;
+        end
       end else if (result_in.valid && !lost) begin
         fail($sformatf("foreign result beat head %0d index %0d half %0d lost", result_in.head, result_in.index, result_in.half));
+      end else if (slots_to_fill > 0 && !lost) begin
+        fail($sformatf("idle result slot left empty with %0d beats still waiting", slots_to_fill));
+        slots_to_fill = 0;
       end
     end
   end
@@ -712,6 +729,10 @@ module tb;
     if (resp == RESP_SLVERR && data !== 32'h0) fail($sformatf("%s: read of %h answered SLVERR with data %h", what, address, data));
   endtask
 
+  task automatic missing_pipe_reads(input int pipe, input string what);
+    for (int k = 0; k < 4; k++) read_resp_expect(pipe_reg(REG_PIPE_CTRL + 12'(4 * k), pipe), RESP_SLVERR, what);
+  endtask
+
   // AXI PROTOCOL MONITOR
   bit          ctl_check_on;
   bit          ctl_sync_first;
@@ -858,14 +879,20 @@ module tb;
     end
   endtask
 
+  // A pipe at or above PIPES has no registers, so its writes must answer as those to an unlisted address.
   task automatic set_head(input int pipe, input int head);
-    reg_write(pipe_reg(REG_PIPE_HEAD, pipe), 32'(head));
+    if (pipe < PIPES) reg_write(pipe_reg(REG_PIPE_HEAD, pipe), 32'(head));
+    else write_expect(pipe_reg(REG_PIPE_HEAD, pipe), 32'(head), RESP_SLVERR, "PIPE_HEAD of a missing pipe");
     pipe_head[pipe] = head;
   endtask
 
   task automatic set_ctrl(input int pipe, input logic [31:0] value);
-    reg_write(pipe_reg(REG_PIPE_CTRL, pipe), value);
-    pipe_enabled[pipe] = value[0];
+    if (pipe < PIPES) begin
+      reg_write(pipe_reg(REG_PIPE_CTRL, pipe), value);
+      pipe_enabled[pipe] = value[0];
+    end else begin
+      write_expect(pipe_reg(REG_PIPE_CTRL, pipe), value, RESP_SLVERR, "PIPE_CTRL of a missing pipe");
+    end
   endtask
 
   task automatic configure(input int pipe, input int slot, input int window);
@@ -932,7 +959,7 @@ module tb;
   function automatic logic [31:0] expected_errors();
     logic [31:0] value;
     value = 32'h0;
-    for (int pipe = 0; pipe < 2; pipe++) value[4 * pipe + ERR_NAN] = pipe_nan[pipe];
+    for (int pipe = 0; pipe < PIPES; pipe++) value[4 * pipe + ERR_NAN] = pipe_nan[pipe];
     return value;
   endfunction
 
@@ -994,6 +1021,7 @@ module tb;
     for (int k = 0; k < 8; k++) core_reset_at[k] = 1'b1;
     tokens_passed = 0;
     foreign_results_passed = 0;
+    slots_to_fill = 0;
     windows_checked = 0;
     last_result_head = -1;
     alternation_previous = -1;
@@ -1049,10 +1077,18 @@ module tb;
   endtask
 
   // PIPES AND HEADS
+  // With one pipe the second head is served by no pipe, and its beats are foreign ones.
   task automatic use_heads(input int head_0, input int head_1);
     set_head(0, head_0);
     set_head(1, head_1);
-    foreign_heads = 8'hFF & ~(8'h01 << head_0) & ~(8'h01 << head_1);
+    foreign_heads = 8'hFF & ~(8'h01 << head_0);
+    if (PIPES > 1) foreign_heads = foreign_heads & ~(8'h01 << head_1);
+  endtask
+
+  // Windows of a head that no pipe serves pass whole, and no result may come for them.
+  task automatic pass_case(input int slot, input int head, input string name);
+    load_case(slot, name, 1'b0);
+    for (int window = 0; window < int'(case_windows[slot]); window++) push_window(head, slot, window, ORDER_INTERLEAVED);
   endtask
 
   // TESTS
@@ -1124,6 +1160,33 @@ module tb;
   endtask
 
   // With swap set the pipes trade their lists, so that every directed window passes through both pipes over two runs.
+  // A single pipe computes one list in each of the two runs, while the other list passes on the second head.
+  task automatic first_list(input int pipe, input int slot);
+    run_case(pipe, slot, "extremes");
+    run_case(pipe, slot, "saturation");
+    run_case(pipe, slot, "integer_max");
+  endtask
+
+  task automatic second_list(input int pipe, input int slot);
+    run_case(pipe, slot, "zero_scores");
+    run_case(pipe, slot, "v_max");
+    run_case(pipe, slot, "rising_max");
+    run_case(pipe, slot, "v_subnormal");
+  endtask
+
+  task automatic pass_first_list(input int slot, input int head);
+    pass_case(slot, head, "extremes");
+    pass_case(slot, head, "saturation");
+    pass_case(slot, head, "integer_max");
+  endtask
+
+  task automatic pass_second_list(input int slot, input int head);
+    pass_case(slot, head, "zero_scores");
+    pass_case(slot, head, "v_max");
+    pass_case(slot, head, "rising_max");
+    pass_case(slot, head, "v_subnormal");
+  endtask
+
   task automatic test_directed();
     int first;
     int second;
@@ -1134,19 +1197,22 @@ module tb;
     token_noise_percent = 5;
     result_noise_percent = 5;
     cases_windows = 0;
-    fork
-      begin
-        run_case(first, first, "extremes");
-        run_case(first, first, "saturation");
-        run_case(first, first, "integer_max");
-      end
-      begin
-        run_case(second, second, "zero_scores");
-        run_case(second, second, "v_max");
-        run_case(second, second, "rising_max");
-        run_case(second, second, "v_subnormal");
-      end
-    join
+    if (PIPES > 1) begin
+      fork
+        first_list(first, first);
+        second_list(second, second);
+      join
+    end else if (first == 0) begin
+      fork
+        first_list(0, 0);
+        pass_second_list(1, pipe_head[1]);
+      join
+    end else begin
+      fork
+        second_list(0, 0);
+        pass_first_list(1, pipe_head[1]);
+      join
+    end
     wait_cycles(16);
     check_clean_errors("after the directed windows");
     check(windows_checked == cases_windows, $sformatf("%0d of %0d windows checked", windows_checked, cases_windows));
@@ -1161,11 +1227,17 @@ module tb;
     use_heads(0, 7);
     token_noise_percent = 5;
     result_noise_percent = 5;
-    late_feed[1] = 1'b1;
-    fork
+    if (PIPES > 1) begin
+      late_feed[1] = 1'b1;
+      fork
+        run_pipe(0, 0, 0, (count + 1) / 2, 2, -1);
+        run_pipe(1, 0, 1, count / 2, 2, -1);
+      join
+    end else begin
       run_pipe(0, 0, 0, (count + 1) / 2, 2, -1);
-      run_pipe(1, 0, 1, count / 2, 2, -1);
-    join
+      late_feed[0] = 1'b1;
+      run_pipe(0, 0, 1, count / 2, 2, -1);
+    end
     wait_cycles(16);
     check_clean_errors("after the random windows");
     check(windows_checked == count, $sformatf("%0d of %0d windows checked", windows_checked, count));
@@ -1189,9 +1261,16 @@ module tb;
       12: return 12'h001;
       13: return 12'h002;
       14: return 12'h046;
-      default: return 12'h849;
+      15: return 12'h849;
+      16: return 12'h050;
+      17: return 12'h054;
+      18: return 12'h058;
+      default: return 12'h05C;
     endcase
   endfunction
+
+  // Pipe 1's registers are unlisted addresses when there is one pipe.
+  localparam int UNMAPPED = (PIPES > 1) ? 16 : 20;
 
   function automatic logic [3:0] bad_strobe(input int k);
     case (k)
@@ -1216,15 +1295,26 @@ module tb;
     return REG_INFO;
   endfunction
 
+  function automatic bit snapshot_exists(input int k);
+    return k < 14 || k >= 18 || PIPES > 1;
+  endfunction
+
   task automatic take_snapshot();
-    for (int k = 0; k < 19; k++) reg_read(snapshot_address(k), snapshot[k]);
+    for (int k = 0; k < 19; k++) begin
+      if (snapshot_exists(k)) reg_read(snapshot_address(k), snapshot[k]);
+      else read_resp_expect(snapshot_address(k), RESP_SLVERR, "register of a missing pipe");
+    end
   endtask
 
   task automatic compare_snapshot(input string what);
     logic [31:0] value;
     for (int k = 0; k < 19; k++) begin
-      reg_read(snapshot_address(k), value);
-      if (value !== snapshot[k]) fail($sformatf("%s: register %h changed from %h to %h", what, snapshot_address(k), snapshot[k], value));
+      if (snapshot_exists(k)) begin
+        reg_read(snapshot_address(k), value);
+        if (value !== snapshot[k]) fail($sformatf("%s: register %h changed from %h to %h", what, snapshot_address(k), snapshot[k], value));
+      end else begin
+        read_resp_expect(snapshot_address(k), RESP_SLVERR, what);
+      end
     end
   endtask
 
@@ -1246,10 +1336,14 @@ module tb;
     for (int k = 0; k < 8; k++) read_expect(REG_BIAS_STAGE + 12'(4 * k), 32'h0, "BIAS_STAGE after reset");
     read_expect(REG_BIAS_COMMIT, 32'h0, "BIAS_COMMIT read");
     for (int pipe = 0; pipe < 2; pipe++) begin
-      read_expect(pipe_reg(REG_PIPE_CTRL, pipe), 32'h0, "PIPE_CTRL after reset");
-      read_expect(pipe_reg(REG_PIPE_HEAD, pipe), 32'h0, "PIPE_HEAD after reset");
-      read_expect(pipe_reg(REG_SCORE_SCALE, pipe), 32'h0, "SCORE_SCALE after reset");
-      read_expect(pipe_reg(REG_PIPE_STATUS, pipe), 32'h1, "PIPE_STATUS after reset");
+      if (pipe < PIPES) begin
+        read_expect(pipe_reg(REG_PIPE_CTRL, pipe), 32'h0, "PIPE_CTRL after reset");
+        read_expect(pipe_reg(REG_PIPE_HEAD, pipe), 32'h0, "PIPE_HEAD after reset");
+        read_expect(pipe_reg(REG_SCORE_SCALE, pipe), 32'h0, "SCORE_SCALE after reset");
+        read_expect(pipe_reg(REG_PIPE_STATUS, pipe), 32'h1, "PIPE_STATUS after reset");
+      end else begin
+        missing_pipe_reads(pipe, "register of a missing pipe after reset");
+      end
     end
     check(irq === 1'b0, "irq after reset");
 
@@ -1266,19 +1360,30 @@ module tb;
         read_expect(REG_BIAS_STAGE + 12'(4 * k), value & mask, "BIAS_STAGE");
       end
       for (int pipe = 0; pipe < 2; pipe++) begin
-        value = $urandom;
-        reg_write(pipe_reg(REG_PIPE_HEAD, pipe), value);
-        read_expect(pipe_reg(REG_PIPE_HEAD, pipe), value & 32'h7, "PIPE_HEAD");
-        value = $urandom;
-        reg_write(pipe_reg(REG_SCORE_SCALE, pipe), value);
-        read_expect(pipe_reg(REG_SCORE_SCALE, pipe), value & 32'hFFFF, "SCORE_SCALE");
+        if (pipe < PIPES) begin
+          value = $urandom;
+          reg_write(pipe_reg(REG_PIPE_HEAD, pipe), value);
+          read_expect(pipe_reg(REG_PIPE_HEAD, pipe), value & 32'h7, "PIPE_HEAD");
+          value = $urandom;
+          reg_write(pipe_reg(REG_SCORE_SCALE, pipe), value);
+          read_expect(pipe_reg(REG_SCORE_SCALE, pipe), value & 32'hFFFF, "SCORE_SCALE");
+        end else begin
+          write_expect(pipe_reg(REG_PIPE_HEAD, pipe), $urandom, RESP_SLVERR, "PIPE_HEAD of a missing pipe");
+          write_expect(pipe_reg(REG_SCORE_SCALE, pipe), $urandom, RESP_SLVERR, "SCORE_SCALE of a missing pipe");
+          missing_pipe_reads(pipe, "register of a missing pipe after a write");
+        end
       end
     end
     for (int pipe = 0; pipe < 2; pipe++) begin
       for (int bits = 3; bits >= 0; bits--) begin
         value = {$urandom_range(32'h3FFF_FFFF), 2'(bits)};
-        reg_write(pipe_reg(REG_PIPE_CTRL, pipe), value);
-        read_expect(pipe_reg(REG_PIPE_CTRL, pipe), 32'(bits), "PIPE_CTRL");
+        if (pipe < PIPES) begin
+          reg_write(pipe_reg(REG_PIPE_CTRL, pipe), value);
+          read_expect(pipe_reg(REG_PIPE_CTRL, pipe), 32'(bits), "PIPE_CTRL");
+        end else begin
+          write_expect(pipe_reg(REG_PIPE_CTRL, pipe), value, RESP_SLVERR, "PIPE_CTRL of a missing pipe");
+          read_resp_expect(pipe_reg(REG_PIPE_CTRL, pipe), RESP_SLVERR, "PIPE_CTRL of a missing pipe");
+        end
       end
     end
     for (int k = 0; k < 8; k++) stage_known[k] = 1'b0;
@@ -1286,19 +1391,19 @@ module tb;
     step = "write strobes";
     reg_write(REG_IRQ_ENABLE, 32'h5A);
     reg_write(REG_BIAS_STAGE + 12'h8, 32'h1234_5678);
-    reg_write(pipe_reg(REG_SCORE_SCALE, 1), 32'h0000_2345);
+    reg_write(pipe_reg(REG_SCORE_SCALE, PIPES - 1), 32'h0000_2345);
     for (int k = 0; k < 7; k++) begin
       write_expect(REG_IRQ_ENABLE, 32'hA5, RESP_SLVERR, "partial strobe", bad_strobe(k));
       write_expect(REG_BIAS_STAGE + 12'h8, 32'hFFFF_FFFF, RESP_SLVERR, "partial strobe", bad_strobe(k));
-      write_expect(pipe_reg(REG_SCORE_SCALE, 1), 32'h0000_FFFF, RESP_SLVERR, "partial strobe", bad_strobe(k));
+      write_expect(pipe_reg(REG_SCORE_SCALE, PIPES - 1), 32'h0000_FFFF, RESP_SLVERR, "partial strobe", bad_strobe(k));
     end
     read_expect(REG_IRQ_ENABLE, 32'h5A, "IRQ_ENABLE after partial strobes");
     read_expect(REG_BIAS_STAGE + 12'h8, 32'h1234_5678, "BIAS_STAGE2 after partial strobes");
-    read_expect(pipe_reg(REG_SCORE_SCALE, 1), 32'h0000_2345, "SCORE_SCALE after partial strobes");
+    read_expect(pipe_reg(REG_SCORE_SCALE, PIPES - 1), 32'h0000_2345, "SCORE_SCALE after partial strobes");
 
     step = "unmapped addresses";
     take_snapshot();
-    for (int k = 0; k < 16; k++) begin
+    for (int k = 0; k < UNMAPPED; k++) begin
       read_resp_expect(unmapped_address(k), RESP_SLVERR, "unmapped read");
       write_expect(unmapped_address(k), 32'hFFFF_FFFF, RESP_SLVERR, "unmapped write");
     end
@@ -1318,9 +1423,14 @@ module tb;
     check(data === 32'h3C, $sformatf("read beside a write of IRQ_ENABLE returned %h, expected the new value 3c", data));
     axi_transfer(1'b1, 1'b1, 1'b0, REG_BIAS_STAGE + 12'h14, 32'hCAFE_F00D, 4'hF, REG_BIAS_STAGE + 12'h14, write_resp, read_resp, data, edges);
     check(data === 32'hCAFE_F00D, $sformatf("read beside a write of BIAS_STAGE5 returned %h", data));
-    axi_transfer(1'b1, 1'b1, 1'b0, pipe_reg(REG_PIPE_HEAD, 1), 32'h3, 4'hF, REG_INFO, write_resp, read_resp, data, edges);
-    check(write_resp == RESP_OKAY && data === INFO_VALUE, "write of PIPE_HEAD1 beside a read of INFO");
-    read_expect(pipe_reg(REG_PIPE_HEAD, 1), 32'h3, "PIPE_HEAD1 written beside a read");
+    axi_transfer(1'b1, 1'b1, 1'b0, pipe_reg(REG_PIPE_HEAD, PIPES - 1), 32'h3, 4'hF, REG_INFO, write_resp, read_resp, data, edges);
+    check(write_resp == RESP_OKAY && data === INFO_VALUE, "write of the last pipe's PIPE_HEAD beside a read of INFO");
+    read_expect(pipe_reg(REG_PIPE_HEAD, PIPES - 1), 32'h3, "PIPE_HEAD written beside a read");
+    if (PIPES == 1) begin
+      axi_transfer(1'b1, 1'b1, 1'b0, pipe_reg(REG_PIPE_HEAD, 1), 32'h5, 4'hF, pipe_reg(REG_PIPE_HEAD, 1), write_resp, read_resp, data, edges);
+      check(write_resp == RESP_SLVERR && read_resp == RESP_SLVERR && data === 32'h0, "write and read of the missing pipe's PIPE_HEAD together");
+      read_expect(pipe_reg(REG_PIPE_HEAD, 0), 32'h3, "PIPE_HEAD0 after a write to the missing pipe");
+    end
     axi_transfer(1'b1, 1'b1, 1'b0, 12'h070, 32'h1, 4'hF, 12'h03C, write_resp, read_resp, data, edges);
     check(write_resp == RESP_SLVERR && read_resp == RESP_SLVERR, "unmapped write and read together");
     reg_write(REG_IRQ_ENABLE, 32'h0);
@@ -1329,6 +1439,7 @@ module tb;
     step = "commit rules";
     commit_row(0, 45, RESP_SLVERR, "commit of row 45");
     commit_row(1, 63, RESP_SLVERR, "commit of row 63");
+    if (PIPES == 1) commit_row(1, 3, RESP_SLVERR, "commit to the missing pipe");
 
     step = "enable rules";
     use_heads(2, 5);
@@ -1370,9 +1481,16 @@ module tb;
     step = "busy pipes";
     load_case(0, "random", 1'b1);
     configure(0, 0, 0);
-    configure(1, 0, 1);
+    if (PIPES > 1) begin
+      configure(1, 0, 1);
+    end else begin
+      // A commit to the missing pipe must leave pipe 0's rows as they are, which the window's results show.
+      stage_row({15{16'h7ABC}});
+      commit_row(1, 0, RESP_SLVERR, "commit to the missing pipe");
+      commit_row(1, 44, RESP_SLVERR, "commit to the missing pipe");
+    end
     set_ctrl(0, CTRL_ENABLE);
-    set_ctrl(1, CTRL_ENABLE);
+    if (PIPES > 1) set_ctrl(1, CTRL_ENABLE);
     expect_window(2, 0, 0);
     push_window(2, 0, 0, ORDER_INTERLEAVED);
     pipe_nan[0] = window_nan[0][0];
@@ -1380,9 +1498,11 @@ module tb;
     wait_status_bit(0, STATUS_BUSY, "first window started");
     push_window(2, 0, 2 % int'(case_windows[0]), ORDER_BLOCKS);
     if (window_nan[0][2 % int'(case_windows[0])]) pipe_nan[0] = 1'b1;
-    expect_window(5, 0, 1);
+    if (PIPES > 1) begin
+      expect_window(5, 0, 1);
+      pipe_nan[1] = window_nan[0][1];
+    end
     push_window(5, 0, 1, ORDER_KV_FIRST);
-    pipe_nan[1] = window_nan[0][1];
     wait_tokens_sent(2);
     wait_cycles(4);
     read_expect(pipe_reg(REG_PIPE_STATUS, 0), 32'h6, "PIPE_STATUS busy with a full buffer waiting");
@@ -1394,13 +1514,16 @@ module tb;
     read_expect(pipe_reg(REG_PIPE_STATUS, 0), 32'h2, "PIPE_STATUS busy after disable");
     write_expect(pipe_reg(REG_PIPE_HEAD, 0), 32'h4, RESP_OKAY, "PIPE_HEAD while disabled and busy");
     pipe_head[0] = 4;
-    wait_status_bit(1, STATUS_BUSY, "second pipe started");
-    probe_busy(1);
+    if (PIPES > 1) begin
+      wait_status_bit(1, STATUS_BUSY, "second pipe started");
+      probe_busy(1);
+    end
     wait_done(2, 1);
-    wait_done(5, 1);
+    if (PIPES > 1) wait_done(5, 1);
     wait_cycles(600);
     read_expect(pipe_reg(REG_PIPE_STATUS, 0), 32'h1, "PIPE_STATUS idle after disable");
-    read_expect(pipe_reg(REG_PIPE_STATUS, 1), 32'h0, "PIPE_STATUS enabled and waiting");
+    if (PIPES > 1) read_expect(pipe_reg(REG_PIPE_STATUS, 1), 32'h0, "PIPE_STATUS enabled and waiting");
+    else missing_pipe_reads(1, "register of the missing pipe after the busy windows");
     check_clean_errors("after the busy windows");
   endtask
 
@@ -1414,23 +1537,24 @@ module tb;
     token_noise_percent = 5;
     result_noise_percent = 5;
     configure(0, 0, 0);
-    configure(1, 0, 1);
+    if (PIPES > 1) configure(1, 0, 1);
     set_ctrl(0, CTRL_ENABLE);
     set_ctrl(1, CTRL_ENABLE);
     push_window(0, 0, 2 % count, ORDER_INTERLEAVED);
     push_window(1, 0, 3 % count, ORDER_INTERLEAVED);
     expect_window(5, 0, 0);
     push_window(5, 0, 0, ORDER_INTERLEAVED);
-    expect_window(2, 0, 1);
+    if (PIPES > 1) expect_window(2, 0, 1);
     push_window(2, 0, 1, ORDER_INTERLEAVED);
     pipe_nan[0] = window_nan[0][0];
-    pipe_nan[1] = window_nan[0][1];
+    if (PIPES > 1) pipe_nan[1] = window_nan[0][1];
     wait_seen(5, 1);
 
     step = "new head while the window computes";
     set_ctrl(0, 32'h0);
     set_head(0, 6);
-    foreign_heads = 8'hFF & ~8'h44;
+    foreign_heads = 8'hFF & ~8'h40;
+    if (PIPES > 1) foreign_heads = foreign_heads & ~8'h04;
     set_ctrl(0, CTRL_ENABLE | CTRL_HOLD);
     push_window(5, 0, 3 % count, ORDER_BLOCKS);
     expect_window(6, 0, 2 % count);
@@ -1440,41 +1564,46 @@ module tb;
     configure(0, 0, 2 % count);
     set_ctrl(0, CTRL_ENABLE);
     wait_done(5, 1);
-    wait_done(2, 1);
+    if (PIPES > 1) wait_done(2, 1);
     wait_done(6, 1);
     wait_cycles(16);
     read_expect(pipe_reg(REG_PIPE_HEAD, 0), 32'h6, "PIPE_HEAD0");
-    read_expect(pipe_reg(REG_PIPE_HEAD, 1), 32'h2, "PIPE_HEAD1");
+    if (PIPES > 1) read_expect(pipe_reg(REG_PIPE_HEAD, 1), 32'h2, "PIPE_HEAD1");
+    else missing_pipe_reads(1, "register of the missing pipe after bring-up");
     check_clean_errors("after bring-up");
   endtask
 
   // LAYER CHANGE UNDER HOLD
-  // Pipe 1 is released from hold while the next window streams in, so its K and V writes hold the new window's start.
-  task automatic layer_release_into_fill();
+  // The pipe is released from hold while the next window streams in, so its K and V writes hold the new window's start.
+  task automatic layer_release_into_fill(input int pipe);
     int head;
-    head = pipe_head[1];
-    configure(1, 0, 1);
-    set_ctrl(1, CTRL_ENABLE);
+    int seen_base;
+    int done_base;
+    head = pipe_head[pipe];
+    seen_base = windows_seen[head];
+    done_base = windows_done[head];
+    configure(pipe, 0, 1);
+    set_ctrl(pipe, CTRL_ENABLE);
     expect_window(head, 0, 1);
     push_window(head, 0, 1, ORDER_BLOCKS);
-    if (window_nan[0][1]) pipe_nan[1] = 1'b1;
-    wait_seen(head, 1);
-    set_ctrl(1, CTRL_ENABLE | CTRL_HOLD);
+    if (window_nan[0][1]) pipe_nan[pipe] = 1'b1;
+    wait_seen(head, seen_base + 1);
+    set_ctrl(pipe, CTRL_ENABLE | CTRL_HOLD);
     expect_window(head, 0, 3);
     push_window(head, 0, 3, ORDER_INTERLEAVED);
-    if (window_nan[0][3]) pipe_nan[1] = 1'b1;
-    probe_busy(1);
-    wait_idle(1);
-    configure(1, 0, 3);
+    if (window_nan[0][3]) pipe_nan[pipe] = 1'b1;
+    probe_busy(pipe);
+    wait_idle(pipe);
+    configure(pipe, 0, 3);
     wait_tokens_sent(head);
-    wait_done(head, 1);
-    check(same_config(1, 0, 2, 0, 3), "layer case windows 2 and 3 differ in scale or table");
+    wait_done(head, done_base + 1);
+    check(same_config(pipe, 0, 2, 0, 3), "layer case windows 2 and 3 differ in scale or table");
     expect_window(head, 0, 2);
     push_window(head, 0, 2, ORDER_BLOCKS);
-    if (window_nan[0][2]) pipe_nan[1] = 1'b1;
+    if (window_nan[0][2]) pipe_nan[pipe] = 1'b1;
     wait_cycles(150);
-    set_ctrl(1, CTRL_ENABLE);
-    wait_done(head, 3);
+    set_ctrl(pipe, CTRL_ENABLE);
+    wait_done(head, done_base + 3);
   endtask
 
   task automatic test_layer();
@@ -1488,24 +1617,34 @@ module tb;
     token_noise_percent = 5;
     result_noise_percent = 5;
     probe_at_hold = 1'b1;
-    fork
+    if (PIPES > 1) begin
+      fork
+        run_pipe(0, 0, 0, 2, 2, ORDER_INTERLEAVED);
+        layer_release_into_fill(1);
+      join
+    end else begin
       run_pipe(0, 0, 0, 2, 2, ORDER_INTERLEAVED);
-      layer_release_into_fill();
-    join
+      set_ctrl(0, 32'h0);
+      layer_release_into_fill(0);
+    end
     wait_cycles(16);
     check_clean_errors("after the layer change");
     check(windows_checked == 5, $sformatf("%0d of 5 windows checked", windows_checked));
   endtask
 
   // SEQUENCE ERRORS
+  // The second half runs on the last pipe, which is pipe 0 itself when there is one.
   task automatic test_seqerr();
     int count;
     int window;
+    int last;
+    int head;
     token_beat_t beat;
     step = "sequence errors";
     load_case(0, "errors", 1'b1);
     count = int'(case_windows[0]);
     use_heads(4, 1);
+    last = PIPES - 1;
     token_noise_percent = 5;
     result_noise_percent = 5;
 
@@ -1539,48 +1678,59 @@ module tb;
 
     step = "stray beats";
     window = 2 % count;
-    configure(1, 0, window);
-    set_ctrl(1, CTRL_ENABLE);
-    send_token(loose_beat(1, 1, 0, 1'b0));
-    send_token(loose_beat(1, 2, 0, 1'b0));
-    send_token(loose_beat(1, 0, 5, 1'b0));
-    send_token(loose_beat(1, 3, 0, 1'b1));
-    send_token(loose_beat(1, 1, 1, 1'b1));
+    head = pipe_head[last];
+    if (PIPES > 1) begin
+      configure(1, 0, window);
+      set_ctrl(1, CTRL_ENABLE);
+    end else begin
+      prepare_window(0, 0, window);
+    end
+    send_token(loose_beat(head, 1, 0, 1'b0));
+    send_token(loose_beat(head, 2, 0, 1'b0));
+    send_token(loose_beat(head, 0, 5, 1'b0));
+    send_token(loose_beat(head, 3, 0, 1'b1));
+    send_token(loose_beat(head, 1, 1, 1'b1));
     wait_cycles(12);
-    read_error_bit(4 + ERR_SEQUENCE, 1'b0, "beats before Q0");
-    read_error_bit(4 + ERR_NAN, 1'b0, "NaN in beats that were not taken");
+    read_error_bit(4 * last + ERR_SEQUENCE, 1'b0, "beats before Q0");
+    read_error_bit(4 * last + ERR_NAN, 1'b0, "NaN in beats that were not taken");
 
     step = "twenty idle cycles mid-window";
-    push_window(1, 0, 0, ORDER_INTERLEAVED, 150, 169);
-    if (window_nan[0][0]) pipe_nan[1] = 1'b1;
-    wait_tokens_sent(1);
+    push_window(head, 0, 0, ORDER_INTERLEAVED, 150, 169);
+    if (window_nan[0][0]) pipe_nan[last] = 1'b1;
+    wait_tokens_sent(head);
     wait_cycles(12);
-    read_error_bit(4 + ERR_SEQUENCE, 1'b1, "twenty beats missing");
-    clear_error_bit(4 + ERR_SEQUENCE, "gap error cleared");
+    read_error_bit(4 * last + ERR_SEQUENCE, 1'b1, "twenty beats missing");
+    clear_error_bit(4 * last + ERR_SEQUENCE, "gap error cleared");
 
     step = "reserved kind inside a window";
-    expect_window(1, 0, window);
-    push_window(1, 0, window, ORDER_BLOCKS, -1, -1, 200);
-    beat = loose_beat(1, 3, 72, 1'b1);
-    token_queue[1].push_back(beat);
-    beat = loose_beat(1, 3, 0, 1'b0);
-    token_queue[1].push_back(beat);
-    push_window(1, 0, window, ORDER_BLOCKS, 0, 199);
-    if (window_nan[0][window]) pipe_nan[1] = 1'b1;
-    wait_tokens_sent(1);
+    expect_window(head, 0, window);
+    push_window(head, 0, window, ORDER_BLOCKS, -1, -1, 200);
+    beat = loose_beat(head, 3, 72, 1'b1);
+    token_queue[head].push_back(beat);
+    beat = loose_beat(head, 3, 0, 1'b0);
+    token_queue[head].push_back(beat);
+    push_window(head, 0, window, ORDER_BLOCKS, 0, 199);
+    if (window_nan[0][window]) pipe_nan[last] = 1'b1;
+    wait_tokens_sent(head);
     wait_cycles(12);
-    read_error_bit(4 + ERR_SEQUENCE, 1'b0, "reserved kind");
+    read_error_bit(4 * last + ERR_SEQUENCE, 1'b0, "reserved kind");
 
-    wait_done(4, 2);
-    wait_done(1, 1);
+    if (PIPES > 1) begin
+      wait_done(4, 2);
+      wait_done(1, 1);
+    end else begin
+      wait_done(4, 3);
+    end
     wait_cycles(16);
     check_clean_errors("after the sequence errors");
   endtask
 
   // OVERRUNS AND NAN EVENTS
 
+  int nan_pipe;                                 // pipe that takes the NaN beats
+
   task automatic send_nan(input int at_edge);
-    schedule_token(loose_beat(6, 1, nan_index, 1'b1), at_edge);
+    schedule_token(loose_beat(pipe_head[nan_pipe], 1, nan_index, 1'b1), at_edge);
     nan_index = nan_index + 1;
   endtask
 
@@ -1602,24 +1752,77 @@ module tb;
       nan_edge = first_edge_of_write + offset;
       send_nan(nan_edge);
       repeat (9) ctl_wait();
-      axi_write(REG_ERROR, 32'h1 << (4 + ERR_NAN), resp, 4'hF, 1'b1);
+      axi_write(REG_ERROR, 32'h1 << (4 * nan_pipe + ERR_NAN), resp, 4'hF, 1'b1);
       check(resp == RESP_OKAY, "ERROR clear answered");
       while (int'(cycle) < nan_edge + 12) @(negedge clk);
       reg_read(REG_ERROR, value);
-      outcome = value[4 + ERR_NAN];
+      outcome = value[4 * nan_pipe + ERR_NAN];
       if (offset == -16 && outcome) fail("NaN event 16 cycles before the clear survived it");
       if (offset >= 0 && nan_edge >= last_response_cycle && !outcome) fail($sformatf("NaN event at %0d after the clear's response was lost", offset));
       if (seen_set && !outcome) fail($sformatf("NaN event at offset %0d lost although an earlier one survived", offset));
       if (outcome) seen_set = 1'b1;
       outcomes = {outcomes, $sformatf(" %0d:%0d", offset, outcome)};
-      if (outcome) clear_error_bit(4 + ERR_NAN, "NaN cleared in the sweep");
+      if (outcome) clear_error_bit(4 * nan_pipe + ERR_NAN, "NaN cleared in the sweep");
     end
     $display("NaN against its clear, offset:bit%s", outcomes);
   endtask
 
+  task automatic nan_events();
+    int edge_now;
+    int bit_nan;
+    bit_nan = 4 * nan_pipe + ERR_NAN;
+    step = "NaN in consecutive cycles";
+    set_ctrl(nan_pipe, CTRL_ENABLE);
+    reg_write(REG_IRQ_ENABLE, 32'h1 << bit_nan);
+    nan_index = 0;
+    wait_cycles(2);
+    edge_now = int'(cycle);
+    schedule_token(loose_beat(pipe_head[nan_pipe], 0, 0, 1'b0), edge_now + 4);
+    send_nan(edge_now + 5);
+    send_nan(edge_now + 6);
+    wait_cycles(16);
+    read_error_bit(bit_nan, 1'b1, "two NaN beats in consecutive cycles");
+    check_irq(1'b1, "NaN enabled");
+    clear_error_bit(bit_nan, "NaN cleared");
+    check_irq(1'b0, "NaN cleared");
+    for (int parity = 0; parity < 2; parity++) begin
+      edge_now = int'(cycle);
+      if ((edge_now + 4) % 2 != parity) edge_now = edge_now + 1;
+      send_nan(edge_now + 4);
+      wait_cycles(16);
+      read_error_bit(bit_nan, 1'b1, $sformatf("one NaN beat on an edge of parity %0d", parity));
+      clear_error_bit(bit_nan, "NaN cleared");
+    end
+    edge_now = int'(cycle);
+    send_nan(edge_now + 4);
+    send_nan(edge_now + 5);
+    send_nan(edge_now + 6);
+    wait_cycles(16);
+    read_error_bit(bit_nan, 1'b1, "three NaN beats in consecutive cycles");
+    clear_error_bit(bit_nan, "NaN cleared");
+
+    step = "NaN against its clear";
+    nan_clear_sweep();
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    set_ctrl(nan_pipe, 32'h0);
+    read_error_bit(4 * nan_pipe + ERR_SEQUENCE, 1'b0, "NaN beats in index order");
+  endtask
+
+  // After the full result bus every queue holds four beats, so the next 4 x PIPES idle slots must all be filled.
+  // Two pipes then alternate, and one pipe fills every slot.
+  task automatic fill_after_full_bus();
+    result_bus_full = 1'b1;
+    wait_cycles(1200);
+    if (PIPES > 1) begin
+      alternation_previous = last_result_head;
+      alternation_left = 8;
+    end
+    slots_to_fill = 4 * PIPES;
+    result_bus_full = 1'b0;
+  endtask
+
   task automatic test_overrun();
     int count;
-    int edge_now;
     step = "token overrun";
     load_case(0, "errors", 1'b1);
     count = int'(case_windows[0]);
@@ -1647,69 +1850,47 @@ module tb;
     clear_error_bit(ERR_TOKEN_OVERRUN, "token overrun cleared");
     check_irq(1'b0, "token overrun cleared");
 
-    step = "NaN in consecutive cycles";
-    set_ctrl(1, CTRL_ENABLE);
-    reg_write(REG_IRQ_ENABLE, 32'h1 << (4 + ERR_NAN));
-    nan_index = 0;
-    wait_cycles(2);
-    edge_now = int'(cycle);
-    schedule_token(loose_beat(6, 0, 0, 1'b0), edge_now + 4);
-    send_nan(edge_now + 5);
-    send_nan(edge_now + 6);
-    wait_cycles(16);
-    read_error_bit(4 + ERR_NAN, 1'b1, "two NaN beats in consecutive cycles");
-    check_irq(1'b1, "NaN enabled");
-    clear_error_bit(4 + ERR_NAN, "NaN cleared");
-    check_irq(1'b0, "NaN cleared");
-    for (int parity = 0; parity < 2; parity++) begin
-      edge_now = int'(cycle);
-      if ((edge_now + 4) % 2 != parity) edge_now = edge_now + 1;
-      send_nan(edge_now + 4);
-      wait_cycles(16);
-      read_error_bit(4 + ERR_NAN, 1'b1, $sformatf("one NaN beat on an edge of parity %0d", parity));
-      clear_error_bit(4 + ERR_NAN, "NaN cleared");
+    // With one pipe the NaN beats wait until both of its buffers are free again.
+    nan_pipe = PIPES - 1;
+    if (PIPES > 1) begin
+      nan_events();
+
+      step = "result overrun";
+      configure(1, 0, 2 % count);
+      set_ctrl(1, CTRL_ENABLE);
+      result_drop_ok[6] = 1'b1;
+      expect_window(6, 0, 2 % count);
+      push_window(6, 0, 2 % count, ORDER_KV_FIRST);
+      if (window_nan[0][2 % count]) pipe_nan[1] = 1'b1;
+      wait_seen(3, 2);
+      wait_seen(6, 1);
+      result_drop_ok[3] = 1'b1;
+      fill_after_full_bus();
+      wait_done(6, 1);
+      wait_done(3, 2);
+      check(alternation_left == 0, "fewer than eight result beats after the full result bus");
+      check(results_dropped[3] > 0 && results_dropped[6] > 0, "a full result bus dropped no result beat");
+      read_error_bit(ERR_RESULT_OVERRUN, 1'b1, "result beats dropped");
+      read_error_bit(4 + ERR_RESULT_OVERRUN, 1'b1, "result beats dropped");
+    end else begin
+      step = "result overrun";
+      wait_seen(3, 2);
+      result_drop_ok[3] = 1'b1;
+      fill_after_full_bus();
+      wait_done(3, 2);
+      check(results_dropped[3] > 0, "a full result bus dropped no result beat");
+      read_expect(REG_ERROR, expected_errors() | (32'h1 << ERR_RESULT_OVERRUN), "result beats dropped by the one pipe");
+      reg_write(REG_IRQ_ENABLE, 32'hF0);
+      check_irq(1'b0, "result overrun with only the missing pipe's enables");
     end
-    edge_now = int'(cycle);
-    send_nan(edge_now + 4);
-    send_nan(edge_now + 5);
-    send_nan(edge_now + 6);
-    wait_cycles(16);
-    read_error_bit(4 + ERR_NAN, 1'b1, "three NaN beats in consecutive cycles");
-    clear_error_bit(4 + ERR_NAN, "NaN cleared");
-
-    step = "NaN against its clear";
-    nan_clear_sweep();
-    reg_write(REG_IRQ_ENABLE, 32'h0);
-    set_ctrl(1, 32'h0);
-    read_error_bit(4 + ERR_SEQUENCE, 1'b0, "NaN beats in index order");
-
-    step = "result overrun";
-    configure(1, 0, 2 % count);
-    set_ctrl(1, CTRL_ENABLE);
-    result_drop_ok[6] = 1'b1;
-    expect_window(6, 0, 2 % count);
-    push_window(6, 0, 2 % count, ORDER_KV_FIRST);
-    if (window_nan[0][2 % count]) pipe_nan[1] = 1'b1;
-    wait_seen(3, 2);
-    wait_seen(6, 1);
-    result_drop_ok[3] = 1'b1;
-    result_bus_full = 1'b1;
-    wait_cycles(1200);
-    alternation_previous = last_result_head;
-    alternation_left = 8;
-    result_bus_full = 1'b0;
-    wait_done(6, 1);
-    wait_done(3, 2);
-    check(alternation_left == 0, "fewer than eight result beats after the full result bus");
-    check(results_dropped[3] > 0 && results_dropped[6] > 0, "a full result bus dropped no result beat");
-    read_error_bit(ERR_RESULT_OVERRUN, 1'b1, "result beats dropped");
-    read_error_bit(4 + ERR_RESULT_OVERRUN, 1'b1, "result beats dropped");
+    check(slots_to_fill == 0, "idle result slots after the full result bus were not all filled");
     reg_write(REG_IRQ_ENABLE, 32'h1 << ERR_RESULT_OVERRUN);
     check_irq(1'b1, "result overrun enabled");
     clear_error_bit(ERR_RESULT_OVERRUN, "result overrun cleared");
     check_irq(1'b0, "result overrun cleared");
-    clear_error_bit(4 + ERR_RESULT_OVERRUN, "result overrun cleared");
+    if (PIPES > 1) clear_error_bit(4 + ERR_RESULT_OVERRUN, "result overrun cleared");
     reg_write(REG_IRQ_ENABLE, 32'h0);
+    if (PIPES == 1) nan_events();
     wait_cycles(16);
     check_clean_errors("after the overruns");
   endtask
@@ -1777,7 +1958,7 @@ module tb;
     read_error_bit(4 * pipe + ERR_SEQUENCE, 1'b1, "sequence error made on purpose");
   endtask
 
-  task automatic commit_core_reset_sweep(input int table_number);
+  task automatic commit_core_reset_sweep(input int pipe, input int table_number);
     int offset;
     int first_edge_of_write;
     int resp;
@@ -1795,7 +1976,7 @@ module tb;
       join_none
       repeat (8) ctl_wait();
       last_response_cycle = 0;
-      axi_write(REG_BIAS_COMMIT, 32'(256 + 1 + i), resp, 4'hF, 1'b1);
+      axi_write(REG_BIAS_COMMIT, 32'(256 * pipe + 1 + i), resp, 4'hF, 1'b1);
       response_edge = last_response_cycle;
       rewrite[i] = (resp == RESP_OKAY);
       outcomes = {outcomes, $sformatf(" %0d:%s", offset, (resp == RESP_OKAY) ? "O" : (resp == RESP_SLVERR) ? "S" : "-")};
@@ -1810,12 +1991,12 @@ module tb;
     for (int i = 0; i < 17; i++) begin
       if (rewrite[i]) begin
         stage_row(bias_line(0, 45 * table_number + 1 + i));
-        commit_row(1, 1 + i, RESP_OKAY, "rewrite after the sweep");
+        commit_row(pipe, 1 + i, RESP_OKAY, "rewrite after the sweep");
       end
     end
   endtask
 
-  task automatic commit_control_reset_sweep(input int table_number);
+  task automatic commit_control_reset_sweep(input int pipe, input int table_number);
     int offset;
     int first_edge_of_write;
     int resp;
@@ -1830,13 +2011,13 @@ module tb;
         control_reset_at_edge(first_edge_of_write + offset);
       join_none
       repeat (2) ctl_wait();
-      axi_write(REG_BIAS_COMMIT, 32'(256 + 20 + i), resp, 4'hF, 1'b1);
+      axi_write(REG_BIAS_COMMIT, 32'(256 * pipe + 20 + i), resp, 4'hF, 1'b1);
       if (resp == RESP_SLVERR) fail($sformatf("commit against a control reset at %0d answered SLVERR", offset));
       outcomes = {outcomes, $sformatf(" %0d:%s", offset, (resp == RESP_OKAY) ? "O" : (resp == RESP_SLVERR) ? "S" : "-")};
       wait_reset_thread();
       reset_stage_shadow();
       stage_row(bias_line(0, 45 * table_number + 20 + i));
-      commit_row(1, 20 + i, RESP_OKAY, "commit after a control reset");
+      commit_row(pipe, 20 + i, RESP_OKAY, "commit after a control reset");
     end
     $display("commit against a control reset, offset:response%s", outcomes);
   endtask
@@ -1884,10 +2065,13 @@ module tb;
     $display("clear against a reset, offset:response%s", outcomes);
   endtask
 
+  // Pipe 1's share of the work, its sticky error, its commits and its scale, falls to pipe 0 when there is one pipe.
   task automatic test_resets();
     int count;
     int table_0;
     int table_1;
+    int last;
+    int table_last;
     int window;
     int write_resp;
     int read_resp;
@@ -1903,15 +2087,21 @@ module tb;
     result_noise_percent = 5;
     table_0 = window_table(0, 0);
     table_1 = window_table(0, 1 % count);
+    last = PIPES - 1;
+    table_last = (PIPES > 1) ? table_1 : table_0;
     configure(0, 0, 0);
-    configure(1, 0, 1 % count);
-    stage_row(bias_line(0, 45 * table_1));
-    commit_row(1, 0, RESP_OKAY, "extra commit");
+    if (PIPES > 1) configure(1, 0, 1 % count);
+    stage_row(bias_line(0, 45 * table_last));
+    commit_row(last, 0, RESP_OKAY, "extra commit");
+    if (PIPES == 1) begin
+      stage_row(bias_line(0, 45 * table_last + 1));
+      commit_row(last, 1, RESP_OKAY, "extra commit");
+    end
     check(commits_done % 2 == 1, "the commits before the control reset are not an odd number");
-    reg_write(REG_IRQ_ENABLE, 32'h1 << (4 + ERR_SEQUENCE));
-    set_ctrl(1, CTRL_ENABLE);
-    make_sequence_error(1);
-    check_irq(1'b1, "sequence error of pipe 1 enabled");
+    reg_write(REG_IRQ_ENABLE, 32'h1 << (4 * last + ERR_SEQUENCE));
+    set_ctrl(last, CTRL_ENABLE);
+    make_sequence_error(last);
+    check_irq(1'b1, "sequence error of the last pipe enabled");
 
     step = "core reset in mid-traffic";
     set_ctrl(0, CTRL_ENABLE);
@@ -1943,21 +2133,24 @@ module tb;
     wait_core_ready();
     read_expect(REG_ERROR, 32'h0, "ERROR after a core reset");
     check_irq(1'b0, "sticky errors cleared by the core reset");
-    read_expect(REG_IRQ_ENABLE, 32'h1 << (4 + ERR_SEQUENCE), "IRQ_ENABLE kept by a core reset");
+    read_expect(REG_IRQ_ENABLE, 32'h1 << (4 * last + ERR_SEQUENCE), "IRQ_ENABLE kept by a core reset");
     read_expect(pipe_reg(REG_PIPE_HEAD, 0), 32'h2, "PIPE_HEAD0 kept by a core reset");
-    read_expect(pipe_reg(REG_PIPE_HEAD, 1), 32'h7, "PIPE_HEAD1 kept by a core reset");
+    if (PIPES > 1) read_expect(pipe_reg(REG_PIPE_HEAD, 1), 32'h7, "PIPE_HEAD1 kept by a core reset");
+    else missing_pipe_reads(1, "register of the missing pipe after a core reset");
     read_expect(pipe_reg(REG_PIPE_CTRL, 0), CTRL_ENABLE, "PIPE_CTRL0 kept by a core reset");
-    read_expect(pipe_reg(REG_SCORE_SCALE, 1), 32'(window_scale(0, 1 % count)), "SCORE_SCALE1 kept by a core reset");
+    read_expect(pipe_reg(REG_SCORE_SCALE, last), 32'(window_scale(0, (PIPES > 1) ? 1 % count : 0)), "SCORE_SCALE kept by a core reset");
     prepare_window(0, 0, window);
-    window = window_with_table(0, table_1, 3);
-    prepare_window(1, 0, window);
-    expect_window(7, 0, window);
-    push_window(7, 0, window, ORDER_INTERLEAVED);
-    if (window_nan[0][window]) pipe_nan[1] = 1'b1;
+    if (PIPES > 1) begin
+      window = window_with_table(0, table_1, 3);
+      prepare_window(1, 0, window);
+      expect_window(7, 0, window);
+      push_window(7, 0, window, ORDER_INTERLEAVED);
+      if (window_nan[0][window]) pipe_nan[1] = 1'b1;
+    end
 
     step = "windows after the core reset";
     wait_seen(2, 2);
-    wait_seen(7, 1);
+    if (PIPES > 1) wait_seen(7, 1);
 
     step = "control reset in mid-window";
     push_window(2, 0, 4 % count, ORDER_INTERLEAVED);
@@ -1965,7 +2158,7 @@ module tb;
     wait_status_bit(0, STATUS_FULL, "third window waiting");
     push_window(7, 0, 0, ORDER_INTERLEAVED, -1, -1, 200);
     if (window_nan[0][4 % count]) pipe_nan[0] = 1'b1;
-    if (window_nan[0][0]) pipe_nan[1] = 1'b1;
+    if (PIPES > 1 && window_nan[0][0]) pipe_nan[1] = 1'b1;
     wait_cycles(100);
     control_reset();
     axi_transfer(1'b0, 1'b1, 1'b1, 12'h0, 32'h0, 4'h0, REG_INFO, write_resp, read_resp, data, edges);
@@ -1975,16 +2168,20 @@ module tb;
     pipe_enabled[0] = 1'b0;
     pipe_enabled[1] = 1'b0;
     for (int pipe = 0; pipe < 2; pipe++) begin
-      read_expect(pipe_reg(REG_PIPE_CTRL, pipe), 32'h0, "PIPE_CTRL after a control reset");
-      read_expect(pipe_reg(REG_PIPE_HEAD, pipe), 32'h0, "PIPE_HEAD after a control reset");
-      read_expect(pipe_reg(REG_SCORE_SCALE, pipe), 32'h0, "SCORE_SCALE after a control reset");
+      if (pipe < PIPES) begin
+        read_expect(pipe_reg(REG_PIPE_CTRL, pipe), 32'h0, "PIPE_CTRL after a control reset");
+        read_expect(pipe_reg(REG_PIPE_HEAD, pipe), 32'h0, "PIPE_HEAD after a control reset");
+        read_expect(pipe_reg(REG_SCORE_SCALE, pipe), 32'h0, "SCORE_SCALE after a control reset");
+      end else begin
+        missing_pipe_reads(pipe, "register of the missing pipe after a control reset");
+      end
     end
     read_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after a control reset");
     read_expect(REG_BIAS_STAGE, 32'h0, "BIAS_STAGE0 after a control reset");
     check(irq === 1'b0, "irq after a control reset");
     wait_tokens_sent(7);
     wait_done(2, 1);
-    wait_done(7, 1);
+    if (PIPES > 1) wait_done(7, 1);
     wait_cycles(800);
     read_expect(pipe_reg(REG_PIPE_STATUS, 0), 32'h1, "PIPE_STATUS0 after the window finished");
 
@@ -2001,27 +2198,27 @@ module tb;
 
     step = "core registers during a long core reset";
     use_heads(2, 7);
-    reg_write(pipe_reg(REG_SCORE_SCALE, 1), 32'h1357);
+    reg_write(pipe_reg(REG_SCORE_SCALE, last), 32'h1357);
     fork
       core_reset(64);
       begin
         wait_cycles(6);
         read_expect(REG_STATUS, 32'h0, "STATUS during a core reset");
         read_resp_expect(REG_ERROR, RESP_SLVERR, "ERROR during a core reset");
-        read_resp_expect(pipe_reg(REG_PIPE_STATUS, 1), RESP_SLVERR, "PIPE_STATUS during a core reset");
-        read_resp_expect(pipe_reg(REG_SCORE_SCALE, 1), RESP_SLVERR, "SCORE_SCALE during a core reset");
-        write_expect(pipe_reg(REG_SCORE_SCALE, 1), 32'h2468, RESP_SLVERR, "SCORE_SCALE during a core reset");
-        commit_row(1, 5, RESP_SLVERR, "commit during a core reset");
+        read_resp_expect(pipe_reg(REG_PIPE_STATUS, last), RESP_SLVERR, "PIPE_STATUS during a core reset");
+        read_resp_expect(pipe_reg(REG_SCORE_SCALE, last), RESP_SLVERR, "SCORE_SCALE during a core reset");
+        write_expect(pipe_reg(REG_SCORE_SCALE, last), 32'h2468, RESP_SLVERR, "SCORE_SCALE during a core reset");
+        commit_row(last, 5, RESP_SLVERR, "commit during a core reset");
         write_expect(REG_ERROR, 32'hFF, RESP_SLVERR, "ERROR during a core reset");
       end
     join
     wait_core_ready();
-    read_expect(pipe_reg(REG_SCORE_SCALE, 1), 32'h1357, "SCORE_SCALE after a refused write in reset");
+    read_expect(pipe_reg(REG_SCORE_SCALE, last), 32'h1357, "SCORE_SCALE after a refused write in reset");
 
     step = "commit against a core reset";
-    commit_core_reset_sweep(table_1);
+    commit_core_reset_sweep(last, table_last);
     step = "commit against a control reset";
-    commit_control_reset_sweep(table_1);
+    commit_control_reset_sweep(last, table_last);
     step = "clear against a core reset";
     use_heads(2, 7);
     set_ctrl(0, CTRL_ENABLE);
@@ -2031,7 +2228,7 @@ module tb;
     step = "both resets in mid-traffic";
     use_heads(2, 7);
     set_ctrl(0, CTRL_ENABLE);
-    set_ctrl(1, CTRL_ENABLE);
+    if (PIPES > 1) set_ctrl(1, CTRL_ENABLE);
     push_window(2, 0, 1 % count, ORDER_INTERLEAVED);
     push_window(7, 0, 2 % count, ORDER_INTERLEAVED);
     wait_cycles(300);
@@ -2052,16 +2249,18 @@ module tb;
     expect_window(2, 0, window);
     push_window(2, 0, window, ORDER_KV_FIRST);
     if (window_nan[0][window]) pipe_nan[0] = 1'b1;
-    window = window_with_table(0, table_1, 6);
-    configure(1, 0, window);
-    set_ctrl(1, CTRL_ENABLE);
-    expect_window(7, 0, window);
-    push_window(7, 0, window, ORDER_INTERLEAVED);
-    if (window_nan[0][window]) pipe_nan[1] = 1'b1;
+    if (PIPES > 1) begin
+      window = window_with_table(0, table_1, 6);
+      configure(1, 0, window);
+      set_ctrl(1, CTRL_ENABLE);
+      expect_window(7, 0, window);
+      push_window(7, 0, window, ORDER_INTERLEAVED);
+      if (window_nan[0][window]) pipe_nan[1] = 1'b1;
+    end
     wait_done(2, 2);
-    wait_done(7, 2);
+    if (PIPES > 1) wait_done(7, 2);
     wait_cycles(16);
-    check(pipe_table[0] == table_0 && pipe_table[1] == table_1, "a table was reloaded, so the reset check on it is void");
+    check(pipe_table[0] == table_0 && (PIPES == 1 || pipe_table[1] == table_1), "a table was reloaded, so the reset check on it is void");
     check_clean_errors("after the resets");
   endtask
 
@@ -2107,7 +2306,7 @@ module tb;
       begin
         fork
           run_pipe(0, 0, 0, (count + 1) / 2, 2, ORDER_INTERLEAVED);
-          run_pipe(1, 0, 1, count / 2, 2, ORDER_BLOCKS);
+          if (PIPES > 1) run_pipe(1, 0, 1, count / 2, 2, ORDER_BLOCKS);
         join
         workload_running = 1'b0;
       end
@@ -2116,7 +2315,7 @@ module tb;
     for (int head = 0; head < 8; head++) wait_tokens_sent(head);
     worst = 0;
     samples = 0;
-    for (int pipe = 0; pipe < 2; pipe++) begin
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
       for (int k = 2; k < windows_seen[pipe_head[pipe]] && k < MAX_SEEN; k++) begin
         interval = first_edge[pipe_head[pipe]][k] - first_edge[pipe_head[pipe]][k - 1];
         $display("head %0d window %0d started %0d cycles after the one before", pipe_head[pipe], k, interval);
