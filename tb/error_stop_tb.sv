@@ -72,7 +72,15 @@ module error_stop_tb;
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
 
+`ifdef ONE_PIPE
+  localparam int PIPES = 1;
+
+  cisticola_attn_p1 dut (
+`else
+  localparam int PIPES = 2;
+
   cisticola_attn dut (
+`endif
     .clk           (clk),
     .ctl_clk       (ctl_clk),
     .rst_n         (rst_n),
@@ -121,11 +129,12 @@ module error_stop_tb;
     .scan_out      (scan_out)
   );
 
+  localparam logic [31:0] STOP_BITS = (32'h1 << PIPES) - 1;   // ERROR_STOP bits that exist
+
   // BENCH STATE
   int          error_count;
   string       step;
   int unsigned cycle;                           // rising clk edges so far
-  int          pipes;                           // from INFO
   int          pipe_head [0:1];
   bit          monitor_on;
 
@@ -301,7 +310,7 @@ module error_stop_tb;
       if (res_out_valid !== 1'b0 && res_out_valid !== 1'b1) fail("res_out_valid unknown");
       else if (res_out_valid) begin
         head = int'(res_out_head);
-        if (head == pipe_head[0] || head == pipe_head[1]) take_result(head, int'(res_out_index), int'(res_out_half), res_out_data);
+        if (head == pipe_head[0] || (PIPES > 1 && head == pipe_head[1])) take_result(head, int'(res_out_index), int'(res_out_half), res_out_data);
         else if (head != FOREIGN_HEAD) fail($sformatf("result beat of head %0d, which no pipe serves", head));
       end
     end
@@ -526,7 +535,7 @@ module error_stop_tb;
 
   // A control reset clears heads and scales but not the bias tables.
   task automatic restore_pipes();
-    for (int pipe = 0; pipe < pipes; pipe++) begin
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
       reg_write(pipe_reg(REG_PIPE_HEAD, pipe), 32'(pipe_head[pipe]));
       reg_write(pipe_reg(REG_SCORE_SCALE, pipe), 32'(case_scale[0]));
     end
@@ -951,6 +960,36 @@ module error_stop_tb;
     set_stop(32'h0);
   endtask
 
+  // With one pipe, ERROR_STOP [31:1] and ERROR [31:4] belong to no pipe, so writes to them neither stop pipe 0
+  // nor end its stop.
+  task automatic missing_pipe_bits();
+    int last;
+    step = "pipe 0: stop and error bits above the pipe count";
+    fresh_core();
+    set_ctrl(0, CTRL_ENABLE | CTRL_HOLD);
+    sequence_error(0);
+    set_stop(32'hFFFF_FFFE);
+    read_expect(REG_ERROR_STOP, 32'h0, "ERROR_STOP after writing the bits above the pipe count");
+    last = send_window_soon(pipe_head[0], 0);
+    expect_queue[pipe_head[0]].push_back(0);
+    wait_edge(last + 20);
+    release_hold_expect(0, 1'b1, "errors, stop bits only above the pipe count");
+
+    fresh_core();
+    set_stop(32'h1);
+    set_ctrl(0, CTRL_ENABLE | CTRL_HOLD);
+    sequence_error(0);
+    last = send_window_soon(pipe_head[0], 0);
+    expect_queue[pipe_head[0]].push_back(0);
+    wait_edge(last + 20);
+    release_hold_expect(0, 1'b0, "hold cleared with an error and the stop bit");
+    reg_write(REG_ERROR, 32'hFFFF_FFF0);
+    read_expect(REG_ERROR, error_bit(0, ERR_SEQUENCE), "ERROR after a clear of the bits above the pipe count");
+    expect_no_start(0, "bits above the pipe count cleared");
+    clear_expect_start(0, error_bit(0, ERR_SEQUENCE), "last error bit cleared");
+    set_stop(32'h0);
+  endtask
+
   task automatic result_overrun_stops(input int pipe);
     int head;
     int last;
@@ -1171,7 +1210,7 @@ module error_stop_tb;
     rst_n = 1'b0;
     repeat (4) @(negedge clk);
     reg_write(REG_ERROR_STOP, 32'h3);
-    read_expect(REG_ERROR_STOP, 32'h3, "ERROR_STOP written during a core reset");
+    read_expect(REG_ERROR_STOP, 32'h3 & STOP_BITS, "ERROR_STOP written during a core reset");
     reg_write(REG_ERROR_STOP, 32'h1 << pipe);
     ctl_wait();
     forget_results();
@@ -1272,7 +1311,7 @@ module error_stop_tb;
   endfunction
 
   function automatic bit snapshot_exists(input int k);
-    return k < 9 || (k - 9) / 2 < pipes;
+    return k < 9 || (k - 9) / 2 < PIPES;
   endfunction
 
   logic [31:0] snapshot [0:SNAPSHOT_SIZE-1];
@@ -1296,7 +1335,7 @@ module error_stop_tb;
     int read_resp;
     int edges;
     int resp;
-    mask = (32'h1 << pipes) - 1;
+    mask = STOP_BITS;
 
     step = "reset value and bits";
     read_expect(REG_ERROR_STOP, 32'h0, "ERROR_STOP after reset");
@@ -1338,6 +1377,16 @@ module error_stop_tb;
       read_expect(REG_ERROR_STOP, 32'h1, $sformatf("ERROR_STOP after a write to %h", neighbours[k]));
       axi_read(neighbours[k], value, resp);
       check(resp == RESP_SLVERR && value === 32'h0, $sformatf("read of %h answered %s with %h", neighbours[k], resp_name(resp), value));
+    end
+    if (PIPES == 1) begin
+      for (int k = 0; k < 4; k++) begin
+        reg_write(REG_ERROR_STOP, 32'h1);
+        write_expect(pipe_reg(REG_PIPE_CTRL + 12'(4 * k), 1), 32'hFFFF_FFFF, RESP_SLVERR, "write to a register of the missing pipe");
+        read_expect(REG_ERROR_STOP, 32'h1, "ERROR_STOP after a write to the missing pipe");
+        axi_read(pipe_reg(REG_PIPE_CTRL + 12'(4 * k), 1), value, resp);
+        check(resp == RESP_SLVERR && value === 32'h0, $sformatf("read of the missing pipe's register %h answered %s with %h",
+                                                                 pipe_reg(REG_PIPE_CTRL + 12'(4 * k), 1), resp_name(resp), value));
+      end
     end
     compare_snapshot("after writes near ERROR_STOP");
 
@@ -1447,11 +1496,10 @@ module error_stop_tb;
     repeat (8) @(negedge clk);
     monitor_on = 1'b1;
     reg_read(REG_INFO, info);
-    check(info[31:16] == 16'h4341 && info[15:4] == 12'h0 && (info[3:0] == 4'd1 || info[3:0] == 4'd2), $sformatf("INFO reads %h", info));
-    pipes = (info[3:0] == 4'd1) ? 1 : 2;
+    check(info === {INFO_ID, 16'(PIPES)}, $sformatf("INFO reads %h, expected %h", info, {INFO_ID, 16'(PIPES)}));
     load_case();
     if (test_name != "regs") begin
-      for (int pipe = 0; pipe < pipes; pipe++) setup_pipe(pipe, pipe_head[pipe]);
+      for (int pipe = 0; pipe < PIPES; pipe++) setup_pipe(pipe, pipe_head[pipe]);
     end
     case (test_name)
       "regs": test_regs();
@@ -1459,24 +1507,25 @@ module error_stop_tb;
         calibrate(0);
         write_sweeps(0);
         event_sweeps(0);
-        if (pipes > 1) begin
+        if (PIPES > 1) begin
           calibrate(1);
           write_sweeps(1);
         end
       end
       "stop": begin
-        for (int pipe = 0; pipe < pipes; pipe++) begin
+        for (int pipe = 0; pipe < PIPES; pipe++) begin
           calibrate(pipe);
           for (int kind = 0; kind < 3; kind++) error_kind_stops(pipe, kind);
-          if (pipes > 1) other_pipe(pipe);
+          if (PIPES > 1) other_pipe(pipe);
+          else missing_pipe_bits();
           for (int order = 0; order < 4; order++) hold_and_stop(pipe, order);
         end
-        result_overrun_stops(pipes - 1);
+        result_overrun_stops(PIPES - 1);
         window_under_stop(0);
-        for (int order = 0; order < 6; order++) all_three(pipes - 1, order);
+        for (int order = 0; order < 6; order++) all_three(PIPES - 1, order);
       end
       "resets": begin
-        for (int pipe = 0; pipe < pipes; pipe++) begin
+        for (int pipe = 0; pipe < PIPES; pipe++) begin
           calibrate(pipe);
           core_reset_during_stop(pipe);
           control_reset_during_stop(pipe);
