@@ -395,16 +395,23 @@ module spine_gate_checks (
 endmodule
 
 // RESULT QUEUES
-// Written for two pipes, the size of the testbench's design.
+// One queue a pipe, as many as the testbench's design has.
+`ifdef ONE_PIPE
+`define GATE_CHECK_QUEUES 1
+`else
+`define GATE_CHECK_QUEUES 2
+`endif
+
 module egress_gate_checks (
-  input  logic       clk,
-  input  logic       rst,
-  input  logic       test_enable,
-  input  logic [1:0] beat_valid,
-  input  logic [1:0] pop,
-  input  logic [7:0] entry_open        // queue p, entry e at bit 4p+e
+  input  logic                                 clk,
+  input  logic                                 rst,
+  input  logic                                 test_enable,
+  input  logic [`GATE_CHECK_QUEUES-1:0]        beat_valid,
+  input  logic [`GATE_CHECK_QUEUES-1:0]        pop,
+  input  logic [4*`GATE_CHECK_QUEUES-1:0]      entry_open    // queue p, entry e at bit 4p+e
 );
 
+  localparam int QUEUES = `GATE_CHECK_QUEUES;
   localparam int REPORT_LIMIT = 20;
   localparam int DEPTH = 4;
 
@@ -424,11 +431,11 @@ module egress_gate_checks (
   end
 
   // QUEUE MODEL
-  logic [2:0] count [2];
-  logic [1:0] write_pointer [2];
-  logic [1:0] push;
+  logic [2:0]        count [QUEUES];
+  logic [1:0]        write_pointer [QUEUES];
+  logic [QUEUES-1:0] push;
 
-  for (genvar p = 0; p < 2; p++) begin : queue
+  for (genvar p = 0; p < QUEUES; p++) begin : queue
     assign push[p] = beat_valid[p] & (count[p] != 3'(DEPTH));
 
     always @(posedge clk) begin
@@ -445,7 +452,7 @@ module egress_gate_checks (
   // CHECKS
   always @(posedge clk) begin
     if (armed && test_enable !== 1'b1) begin
-      for (int p = 0; p < 2; p++) begin
+      for (int p = 0; p < QUEUES; p++) begin
         for (int e = 0; e < DEPTH; e++) begin
           assert (!entry_open[4*p+e] || beat_valid[p])
             else fail($sformatf("queue %0d entry %0d gate open with no result beat", p, e));
@@ -550,8 +557,13 @@ bind egress_slot egress_gate_checks u_gate_checks (
   .test_enable(test_enable),
   .beat_valid (beat_valid),
   .pop        (pop),
+`ifdef ONE_PIPE
+  .entry_open ({g_queue[0].g_entry[3].u_gate.enable, g_queue[0].g_entry[2].u_gate.enable,
+                g_queue[0].g_entry[1].u_gate.enable, g_queue[0].g_entry[0].u_gate.enable})
+`else
   .entry_open ({g_queue[1].g_entry[3].u_gate.enable, g_queue[1].g_entry[2].u_gate.enable,
                 g_queue[1].g_entry[1].u_gate.enable, g_queue[1].g_entry[0].u_gate.enable,
                 g_queue[0].g_entry[3].u_gate.enable, g_queue[0].g_entry[2].u_gate.enable,
                 g_queue[0].g_entry[1].u_gate.enable, g_queue[0].g_entry[0].u_gate.enable})
+`endif
 );

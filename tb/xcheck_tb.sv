@@ -63,7 +63,11 @@ module xcheck_tb;
   logic         irq;
   logic [15:0]  scan_out;
 
+`ifdef ONE_PIPE
+  cisticola_attn_p1 dut (
+`else
   cisticola_attn dut (
+`endif
     .clk           (clk),
     .ctl_clk       (ctl_clk),
     .rst_n         (rst_n),
