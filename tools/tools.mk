@@ -72,7 +72,7 @@ CELL_MODELS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p
 BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 BENCH_DEFINES = $(shell python3 -c 'import json; print(" ".join(f"-D {k}={v}" for k, v in (json.load(open("$(DESIGN_JSON)"))["bench"].get("defines") or {}).items()))')
-FOUR_STATE_SIM ?= $(SIM) sim --top xcheck_tb --seed 1
+FOUR_STATE_SIM ?= $(SIM) sim --top xcheck_tb --seed 1 --threads $(THREADS) --build-threads $(THREADS)
 
 # Each run of the testbench takes one entry of the design's plusargs, and passes on its last line alone.
 bench:
@@ -82,15 +82,16 @@ bench:
 	  failed=0; \
 	  while read -r arguments; do \
 	    log=$(SIM_DIR)/$$(echo $$arguments | tr -c 'a-zA-Z0-9\n' _).log; \
-	    $(SIM) sim -f $(SIM_DIR)/bench.f --top $(BENCH_TOP) --seed 1 $$arguments < /dev/null > $$log 2>&1; \
+	    $(SIM) sim -f $(SIM_DIR)/bench.f --top $(BENCH_TOP) --seed 1 --threads $(THREADS) --build-threads $(THREADS) $$arguments < /dev/null > $$log 2>&1; \
 	    status=$$?; \
 	    printf '%-28s %s (exit %d)\n' "$$arguments" "$$(tail -n 1 $$log)" $$status; \
 	    if [ $$status -ne 0 ] || ! tail -n 1 $$log | grep -qx 'BENCH PASS'; then failed=1; fi; \
 	  done; \
 	  exit $$failed; }
 
+# The bench defines pick the design's top in the four-state bench too.
 xcheck:
-	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" RTL_FILES="$(RTL_FILES)" bash tests/xcheck.sh
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM) $(BENCH_DEFINES)" RTL_FILES="$(RTL_FILES)" bash tests/xcheck.sh
 
 # GATE CHECKS
 # The testbench with the clock gate checks bound in: clean over every plusargs
@@ -114,24 +115,25 @@ gate-mutants: gate-checks
 	  python3 scripts/gate_mutants.py --stuck-at-zero --jobs $(THREADS)
 
 # ERROR STOP BENCH
-# The runs are those of the sign-off configuration's extra bench. The mutants
-# edit a copy of the RTL's stop logic, and each must fail a run.
+# The runs and defines are those of the sign-off configuration's extra bench.
+# The mutants edit a copy of the RTL's stop logic, and each must fail a run.
 STOP_DIR ?= $(SIM_DIR)/error_stop
 STOP_TOP = error_stop_tb
 STOP_CONFIG ?= signoff/cisticola_attn.toml
 STOP_FILES = $(shell python3 -c 'import tomllib; print(" ".join(next(b for b in tomllib.load(open("$(STOP_CONFIG)", "rb"))["extra_bench"] if b["top"] == "$(STOP_TOP)")["files"]))')
 STOP_RUNS = $(shell python3 -c 'import tomllib; print(" ".join(next(b for b in tomllib.load(open("$(STOP_CONFIG)", "rb"))["extra_bench"] if b["top"] == "$(STOP_TOP)")["plusargs"]))')
+STOP_DEFINES = $(shell python3 -c 'import tomllib; print(" ".join(f"-D {k}={v}" for k, v in (next(b for b in tomllib.load(open("$(STOP_CONFIG)", "rb"))["extra_bench"] if b["top"] == "$(STOP_TOP)").get("defines") or {}).items()))')
 STOP_SIM ?= $(SIM) sim -f {files} --top $(STOP_TOP) --seed 1 --threads 1 --build-threads 1
 
 .PHONY: stop-bench stop-mutants
 
 stop-bench:
 	@mkdir -p $(STOP_DIR)
-	printf '%s\n' $(BENCH_DEFINES) $(STOP_FILES) $(RTL_FILES) $(CELL_MODELS) > $(STOP_DIR)/bench.f
+	printf '%s\n' $(STOP_DEFINES) $(STOP_FILES) $(RTL_FILES) $(CELL_MODELS) > $(STOP_DIR)/bench.f
 	@failed=0; \
 	for arguments in $(STOP_RUNS); do \
 	  log=$(STOP_DIR)/$$(echo $$arguments | tr -c 'a-zA-Z0-9\n' _).log; \
-	  $(SIM) sim -f $(STOP_DIR)/bench.f --top $(STOP_TOP) --seed 1 $$arguments < /dev/null > $$log 2>&1; \
+	  $(SIM) sim -f $(STOP_DIR)/bench.f --top $(STOP_TOP) --seed 1 --threads $(THREADS) --build-threads $(THREADS) $$arguments < /dev/null > $$log 2>&1; \
 	  status=$$?; \
 	  printf '%-28s %s (exit %d)\n' "$$arguments" "$$(tail -n 1 $$log)" $$status; \
 	  if [ $$status -ne 0 ] || ! tail -n 1 $$log | grep -qx 'BENCH PASS'; then failed=1; fi; \
