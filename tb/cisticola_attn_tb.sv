@@ -729,6 +729,85 @@ module tb;
     if (resp == RESP_SLVERR && data !== 32'h0) fail($sformatf("%s: read of %h answered SLVERR with data %h", what, address, data));
   endtask
 
+  // The slave serves one transaction at a time, and a read waits for a write whose address it has taken. A write
+  // address comes alone with a read of the same register, then a second read, and the data only some edges later.
+  // The second read must not be taken while the first is open, and the first must return the written value.
+  task automatic second_read_behind_write(input logic [11:0] write_address, input logic [31:0] write_data, input logic [31:0] first_value,
+                                          input logic [11:0] second_address, input logic [31:0] second_value);
+    int open_reads;
+    int answers;
+    int write_answers;
+    bit data_taken;
+    bit second_presented;
+    bit aw_fire;
+    bit w_fire;
+    bit ar_fire;
+    bit b_fire;
+    bit r_fire;
+    logic [1:0] b_code;
+    logic [1:0] r_code;
+    logic [31:0] r_value;
+    take_axi();
+    ctl_wait();
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = write_address;
+    s_axi_wvalid = 1'b0;
+    s_axi_wdata = write_data;
+    s_axi_wstrb = 4'hF;
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = write_address;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    open_reads = 0;
+    answers = 0;
+    write_answers = 0;
+    data_taken = 1'b0;
+    second_presented = 1'b0;
+    for (int edge_count = 0; edge_count < 60 && (answers < 2 || write_answers < 1); edge_count++) begin
+      if (edge_count == 6) s_axi_wvalid = 1'b1;
+      settle();
+      aw_fire = s_axi_awvalid && s_axi_awready === 1'b1;
+      w_fire = s_axi_wvalid && s_axi_wready === 1'b1;
+      ar_fire = s_axi_arvalid && s_axi_arready === 1'b1;
+      b_fire = s_axi_bvalid === 1'b1;
+      r_fire = s_axi_rvalid === 1'b1;
+      b_code = s_axi_bresp;
+      r_code = s_axi_rresp;
+      r_value = s_axi_rdata;
+      ctl_wait();
+      if (aw_fire) s_axi_awvalid = 1'b0;
+      if (w_fire) begin
+        s_axi_wvalid = 1'b0;
+        data_taken = 1'b1;
+      end
+      if (b_fire) begin
+        write_answers = write_answers + 1;
+        check(b_code == 2'(RESP_OKAY), "write behind which a read waits: not answered OKAY");
+      end
+      if (r_fire) begin
+        answers = answers + 1;
+        open_reads = open_reads - 1;
+        if (answers == 1) begin
+          check(data_taken, "a read that waits for a write was answered before the write's data came");
+          check(r_code == 2'(RESP_OKAY) && r_value === first_value,
+                $sformatf("read behind a write returned %h (%s), expected the new value %h", r_value, resp_name(int'(r_code)), first_value));
+        end else begin
+          check(r_code == 2'(RESP_OKAY) && r_value === second_value,
+                $sformatf("second read returned %h (%s), expected %h", r_value, resp_name(int'(r_code)), second_value));
+        end
+      end
+      if (ar_fire) begin
+        open_reads = open_reads + 1;
+        if (open_reads > 1) fail("a second read was taken while the first waited for a write");
+        if (!second_presented) s_axi_araddr = second_address;
+        else s_axi_arvalid = 1'b0;
+        second_presented = 1'b1;
+      end
+    end
+    check(answers == 2 && write_answers == 1, $sformatf("%0d of 2 reads and %0d of 1 write answered", answers, write_answers));
+    release_axi();
+  endtask
+
   task automatic missing_pipe_reads(input int pipe, input string what);
     for (int k = 0; k < 4; k++) read_resp_expect(pipe_reg(REG_PIPE_CTRL + 12'(4 * k), pipe), RESP_SLVERR, what);
   endtask
@@ -1433,6 +1512,7 @@ module tb;
     end
     axi_transfer(1'b1, 1'b1, 1'b0, 12'h070, 32'h1, 4'hF, 12'h03C, write_resp, read_resp, data, edges);
     check(write_resp == RESP_SLVERR && read_resp == RESP_SLVERR, "unmapped write and read together");
+    second_read_behind_write(REG_IRQ_ENABLE, 32'h96, 32'h96, REG_BIAS_STAGE + 12'h14, 32'hCAFE_F00D);
     reg_write(REG_IRQ_ENABLE, 32'h0);
     ready_delay_max = 0;
 
