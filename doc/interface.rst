@@ -347,6 +347,7 @@ An acknowledged request is answered OKAY even if the core enters reset afterward
 A control reset during a handshake drops the transaction, and the bias row is then either written in full or left as it was.
 
 The slave handles one transaction at a time.
+While ``s_axi_rvalid`` is 0, ``s_axi_rresp`` and ``s_axi_rdata`` hold the last read response, and while ``s_axi_bvalid`` is 0, ``s_axi_bresp`` holds the last write response. After a control reset they read OKAY and 0 until the first response.
 The write address and the write data are accepted separately.
 A read and a write presented in the same cycle are both served, the write first, so a read of the register being written returns the new value.
 A read that arrives while any part of a write is pending waits for that write in the same way.

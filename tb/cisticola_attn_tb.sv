@@ -812,6 +812,30 @@ module tb;
     for (int k = 0; k < 4; k++) read_resp_expect(pipe_reg(REG_PIPE_CTRL + 12'(4 * k), pipe), RESP_SLVERR, what);
   endtask
 
+  // IDLE RESPONSES
+  // While a channel's valid is low its response outputs hold the last response, OKAY and 0 after a control reset.
+  logic [1:0]  held_rresp;
+  logic [31:0] held_rdata;
+  logic [1:0]  held_bresp;
+
+  always @(posedge ctl_clk) begin
+    if (ctl_rst_n !== 1'b1) begin
+      held_rresp <= 2'b00;
+      held_rdata <= 32'h0;
+      held_bresp <= 2'b00;
+    end else begin
+      if (s_axi_rvalid !== 1'b1 && (s_axi_rresp !== held_rresp || s_axi_rdata !== held_rdata))
+        fail($sformatf("read response %b data %h while rvalid is low, last response %b data %h", s_axi_rresp, s_axi_rdata, held_rresp, held_rdata));
+      if (s_axi_bvalid !== 1'b1 && s_axi_bresp !== held_bresp)
+        fail($sformatf("write response %b while bvalid is low, last response %b", s_axi_bresp, held_bresp));
+      if (s_axi_rvalid === 1'b1) begin
+        held_rresp <= s_axi_rresp;
+        held_rdata <= s_axi_rdata;
+      end
+      if (s_axi_bvalid === 1'b1) held_bresp <= s_axi_bresp;
+    end
+  end
+
   // AXI PROTOCOL MONITOR
   bit          ctl_check_on;
   bit          ctl_sync_first;
