@@ -5,8 +5,10 @@
 # flow read through GRADE_FILE. Both grades are the macro cisticola_attn.
 GRADE ?= cisticola_attn
 GRADE_FILE = $(wildcard grades/$(GRADE).tcl)
+# The design file gives the top, so that a sub-make for another grade never
+# takes the exported name of its parent's.
 DESIGN_JSON = $(firstword $(wildcard designs/$(GRADE).json) design.json)
-DESIGN ?= $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
+DESIGN = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
 BUILD ?= build/$(GRADE)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SDC_FILES ?= constraints/func.sdc

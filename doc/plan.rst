@@ -784,6 +784,13 @@ Where the enable is the access signal itself (the SRAM gates and the west bus ga
 Every one of these 57 mutants must fail on a message of the checks.
 The checks do not run in scan mode, before the first reset, or on the netlist.
 
+The one-pipe derivative runs the same benches with the define ``ONE_PIPE``, which its design file and sign-off configuration pass.
+The bench then instantiates ``cisticola_attn_p1`` as the dut, and its runs check the one-pipe behaviour of the interface note: ``INFO`` reads 1 pipe, pipe 1's registers and a commit to pipe 1 answer SLVERR, ``ERROR`` [7:4] and ``ERROR_STOP`` [31:1] stay 0, the second head of each run passes the instance untaken, and pipe 1's windows and sweeps of the two-pipe runs move to pipe 0.
+The two-pipe runs keep every case and check. The alternation check, pipe 1's busy probe and readbacks, and the stop bench's other-pipe test need a second pipe, and under ``ONE_PIPE`` the one-pipe checks above stand in their place.
+Two checks were added for both macros: each idle result slot must carry a waiting beat of the instance, and the AXI4-Lite response outputs must hold the last response while their valid is low.
+With the same draw, the sign-off mutant check caught 28 of 30 and 18 of 20 on the two-pipe macro before and after the change, and 30 of 30 and 20 of 20 on the derivative once the response check was in (before it, 29 of 30, with the read error's reset value inverted surviving).
+The bench does not know which top it was built against, so ``make bench`` with the define left out would test the two-pipe macro from the derivative's file list. The sign-off command's dut check catches that.
+
 Our own scripts cover what the sign-off command does not measure: the four-state check after reset (``make xcheck``), the scan flush through all 16 chains (``make scan-flush``), insertion delay, skew and clock slew per mode and corner (``make check-clock-tree``), the SLVT share (``make check-vt``), pin sides, layers and level partners on the DEF and the LEF abstract (``make check-pins``, ``make check-abstract``), the floorplan and scan targets (``make check-floorplan``), the Liberty models against full timing (``make check-liberty``) and the array of abutted instances, four or as many as the grade's settings give (``make check-array``).
 ``make check-negatives`` runs each of these on its bad inputs in ``tests/cases/checks`` and fails unless every one fails for its reason.
 
@@ -794,3 +801,5 @@ Release 1.0 was frozen at commit 2d9528f.
 The outline that 63% starting utilization gives at that commit is a die of 194.076 x 291.114 um, and every later freeze keeps it.
 Release 1.1 is frozen at commit 153707a: the clock gating change of the power section (4b360e7) and the reset synchronizers' bypass built from kit cells, at 62.9% of the same core.
 From here on an RTL change needs a reason from a report, a review finding or a failing test, written in its commit and in the runs record.
+RTL freeze 1.3 (11012dd) adds the error stop.
+RTL freeze 3.0 (6e4c75c) adds the derivative's top ``rtl/cisticola_attn_p1.sv`` and changes no other file, so the two-pipe macro's RTL is still that of freeze 1.3. The 1.6 GHz grade rebuilt from the flow of the derivative's commits gives release 2.0's routed DEF exactly (run 17).
