@@ -28,6 +28,11 @@ GATE = r"^(\s*\.cfg_hold\s*)\(cfg_hold\[p\] \| pipe_stopped\[p\]\)(,?)$"
 WRITE_BRANCH = (r"^\s*ERROR_STOP_ADDRESS: begin$", 1)
 READ_BRANCH = (r"^\s*ERROR_STOP_ADDRESS: begin$", 2)
 
+# These move a pipe index or repeat bit 0 of the write data, which with one
+# pipe leaves the design as it is, so they are drawn for two pipes only.
+TWO_PIPES_ONLY = {"write.data_bit_0", "stop.bit_of_pipe_0", "stop.errors_of_pipe_0", "stop.other_pipe",
+                  "gate.stop_of_pipe_0"}
+
 MUTANTS = [
     ("decode.address_084", [(REGS, r"^(\s*localparam logic \[11:0\] ERROR_STOP_ADDRESS = )12'h080;$", r"\g<1>12'h084;", None)]),
     ("decode.alias_084", [(REGS, r"^(\s*)ERROR_STOP_ADDRESS: begin$", r"\1ERROR_STOP_ADDRESS, 12'h084: begin", (r"^\s*write_error_stop = 1'b0;$", 1))]),
@@ -171,7 +176,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     options = parser.parse_args()
 
-    design = json.load(open(os.path.join(ROOT, "design.json")))
+    design = json.load(open(os.path.join(ROOT, os.environ.get("DESIGN_JSON", "design.json"))))
+    pipes = 1 if "ONE_PIPE" in ((design["bench"].get("defines") or {})) else 2
     configuration = tomllib.load(open(os.path.join(ROOT, "signoff", "cisticola_attn.toml"), "rb"))
     benches = [bench for bench in configuration.get("extra_bench", []) if bench["top"] == BENCH_TOP]
     settings = {
@@ -188,6 +194,10 @@ def main():
     os.makedirs(settings["work"], exist_ok=True)
 
     mutants = [(name, edits) for name, edits in MUTANTS if options.only in name]
+    if pipes == 1:
+        left_out = [name for name, edits in mutants if name in TWO_PIPES_ONLY]
+        mutants = [(name, edits) for name, edits in mutants if name not in TWO_PIPES_ONLY]
+        print(f"one pipe: {len(left_out)} mutants drawn for two pipes only ({', '.join(left_out)})")
     print(f"{len(mutants)} mutants, {settings['jobs']} at once, work in {settings['work']}")
     start = time.time()
     with concurrent.futures.ThreadPoolExecutor(settings["jobs"]) as pool:
