@@ -328,6 +328,11 @@ check-negatives: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_
 doc/layout.png: $(BUILD)/6_final.png
 	convert $< -resize 320x $@
 
+# The derivative's picture, at the scale of the two-pipe one (139.212 of
+# 194.076 um across).
+doc/layout_p1.png: build/cisticola_attn_p1/6_final.png
+	convert $< -resize 230x $@
+
 # REFERENCE MODEL
 .PHONY: cases model-test signoff
 cases:

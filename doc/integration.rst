@@ -5,6 +5,7 @@ Cisticola-ATTN is delivered as one hard macro, ``cisticola_attn``, with ``PIPES`
 The chip places four instances in a row, west to east, abutted with nothing between them.
 The token bus enters the west instance and the result bus leaves the east instance, and each instance takes the token beats of its own two heads.
 Once software has given every pipe its own head number, the four instances cover heads 0 to 7.
+The one-pipe derivative ``cisticola_attn_p1`` is placed eight in a row instead, one head each (section The one-pipe derivative).
 
 Every figure in these notes comes from the release build of release 1.0, its sign-off run and the view logs and own checks run on it; the release notes (Release 1.0, section Source and sign-off) give its commit.
 The routed DEF of that build has the MD5 checksum be2143bb050b49dfa78e3cec6911aca7.
@@ -383,3 +384,98 @@ The figures below come from the release run of release 2.0 (run 16).
 - The worst crossings between the clocks inside the block have +35.7 ps (``ctl_clk`` to ``clk``) and +48.0 ps (``clk`` to ``ctl_clk``) of setup at SS.
 - Sign-off measured a static drop of 1.55% on ``VDD`` and 1.32% on ``VSS`` inside the block at 136.7 mW, so the chip's own drop must stay within 0.45% on ``VDD`` and 0.68% on ``VSS``.
 - Hold inside the block is +3.1 ps at FF, timed alone. A chip that times the array flat must check hold at FF there too, since flat timing of the top was not run.
+
+The one-pipe derivative
+-----------------------
+
+Release 3.0 is the macro ``cisticola_attn_p1``, the same design with ``PIPES`` = 1, for a chip that places eight instances in a row, west to east, abutted with nothing between them, one head each.
+It has the ports, the clocks, the port budgets and the pass-through of ``cisticola_attn`` at 1.4 GHz, and its own outline, pins and supply straps.
+Its views stand in ``build/cisticola_attn_p1/views`` under the name ``cisticola_attn_p1``, so a library may hold both macros, but an array holds eight instances of one macro.
+The figures below come from the release run of release 3.0 (run 18).
+
+Placing the array
+~~~~~~~~~~~~~~~~~
+
+The die is 139.212 x 208.818 um, and the pitch of the array equals the die width.
+Every instance is placed in orientation R0 at y = 0, instance k at x = 139.212 k um (k = 0 to 7), so the array is 1,113.696 x 208.818 um.
+No instance may be flipped.
+
+Pins and power
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layer
+     - count per edge
+     - span of pin centres (um)
+   * - ``tok_in_*``, ``tok_out_*``
+     - west, east
+     - M4
+     - 269
+     - y 4.524 to 119.916
+   * - ``res_in_*``, ``res_out_*``
+     - west, east
+     - M6
+     - 268
+     - y 4.752 to 119.696
+   * - AXI4-Lite, ``irq``, clocks, resets, scan
+     - north
+     - M5
+     - 145
+     - x 14.364 to 124.092
+
+Token and result pins alternate up the bus column at 0.215 um, and every east pin stands level with its west partner on the same layer, so the buses of neighbouring instances join without wire.
+The supply pins are M9 straps of 1.6 um from y = 0.531 to 208.179 um: ``VDD`` at x = 9.74 + 10.8 k (k = 0 to 11) and ``VSS`` at x = 4.34 + 10.8 k (k = 0 to 12).
+The pitch is not a multiple of 10.8 um, so every strap must be fed from above.
+
+Clocks, timing and power
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - mean arrival ``clk`` (ps)
+     - mean arrival ``ctl_clk`` (ps)
+     - latest sink (ps)
+     - skew over all sinks (ps)
+   * - SS
+     - 223.9
+     - 228.7
+     - 269.4
+     - 27.1
+   * - TT
+     - 171.0
+     - 175.4
+     - 200.3
+     - 20.7
+   * - FF
+     - 142.5
+     - 145.4
+     - 164.3
+     - 18.1
+
+- The array check timed eight instances from the models at SS and FF with the assumptions of the two-pipe array above. Between instances it found +206.88 ps of setup and +150.72 ps of hold at SS, and +441.26 ps of setup and +69.47 ps of hold at FF; over all paths +130.15 and +49.76 ps at SS and +282.19 and +20.61 ps at FF.
+- The chip tree must therefore deliver ``clk`` to each instance at most 69.4 ps later and at most 206.8 ps earlier than to its west neighbour, and ``ctl_clk`` to each instance at most 43.9 ps later and at most 14.6 ps earlier than ``clk`` to the same instance (the worst crossing hold slacks, both at FF).
+- Sign-off measured a static drop of 1.28% on ``VDD`` and 1.14% on ``VSS`` inside the block at 63.3 mW, so the chip's own drop must stay within 0.72% on ``VDD`` and 0.86% on ``VSS``.
+- Hold inside the block is +4.0 ps at FF, timed alone, at an SRAM data input (an estimate).
+- The models are written with ``scan_mode`` free and the reset bypass arc of both reset synchronizers cut, so they carry arcs from ``scan_mode``. The chip's functional constraints hold ``scan_mode`` at 0, which removes them.
+
+Feeder, heads and scan
+~~~~~~~~~~~~~~~~~~~~~~
+
+- A beat takes 24 cycles across the eight instances, three in each.
+- Each instance has one pipe, and software gives instance k the head that the chip assigns it, one of 0 to 7, each exactly once. ``INFO`` [3:0] reads 1, and pipe 1's registers answer SLVERR.
+- The feeder rules of the two-pipe array hold, with the result bus entering instance 0 idle and the sink after instance 7.
+- A pipe's table load takes the same 1,215 ``ctl_clk`` cycles at least, and with one pipe an instance loads one table.
+- Chains 0 to 14 hold 779 or 780 ``clk`` flip-flops and chain 15 the 391 ``ctl_clk`` flip-flops, spare flip-flops included.
+
+Views and checks
+~~~~~~~~~~~~~~~~
+
+The views are those of the two-pipe macro under the name ``cisticola_attn_p1``, and the release note lists them with their checksums.
+On the release build the models met full timing within 0.84 ps at every corner (``make check-liberty``), the pitch equalled the abstract's width and 3,759 east pins joined their partners directly (``make check-array``), and the 537 pin pairs were level on the abstract (``make check-abstract``).
+Flat timing of eight instances from their netlists was not run.
