@@ -309,7 +309,7 @@ The only RTL change is the new top, so there was no RTL to review.
    * - D2
      - medium
      - The testbench's runs assume two pipes (swapped pipes, distinct heads per pipe, pipe 1's errors and registers). With one pipe, ``ERROR`` [7:4], ``ERROR_STOP`` [1] and pipe 1's registers do not exist, and a bench that expects them fails.
-     - The bench learns the pipe count from the define that the derivative's design file passes, and checks the one-pipe register map and behaviour. The two-pipe runs stay as they are. The interface note states the one-pipe differences.
+     - The bench learns the pipe count from the define that the derivative's design file passes (``ONE_PIPE``), and checks the one-pipe register map and behaviour. The diff of ``tb/``: the dut instance and a ``PIPES`` constant under the define in the main, error stop and four-state benches, the expected ``INFO`` built from ``PIPES``, the result queue checks bound to one queue, pipe 1's windows and sweeps moved to pipe 0 under the define, and two new checks for both macros (idle result slots filled, response outputs held while their valid is low). The two-pipe runs keep every case and check, and the sign-off mutant check caught 28 of 30 and 18 of 20 on them before and after the change. The interface note states the one-pipe differences.
      - sign-off ``bench``, ``coverage`` and ``mutants`` on both macros
    * - D3
      - medium
