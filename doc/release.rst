@@ -1,6 +1,58 @@
 Releases
 ========
 
+Release 3.0
+-----------
+
+Release 3.0 is the one-pipe derivative, the macro ``cisticola_attn_p1``: the design with ``PIPES`` = 1 at 1.40 GHz, for a chip that places eight instances west to east, one head each.
+It has the ports, clocks, port budgets and three-cycle pass-through of ``cisticola_attn``, on its own outline of 139.212 x 208.818 um with its own pins (integration notes, section The one-pipe derivative).
+Releases 1.3 and 2.0 of ``cisticola_attn`` stay as they are.
+
+Source and sign-off of 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - commit
+     - 2309709
+   * - configuration
+     - ``signoff/cisticola_attn_p1.toml``, settings ``grades/cisticola_attn_p1.tcl``, design file ``designs/cisticola_attn_p1.json``
+   * - RTL
+     - frozen at 6e4c75c (RTL freeze 3.0): freeze 1.3 with the top ``rtl/cisticola_attn_p1.sv``
+   * - layout
+     - the whole flow from the RTL, with the floorplan of the plan's Derivative section
+   * - sign-off run
+     - ``make GRADE=cisticola_attn_p1 release`` in a clean checkout of 2309709: SIGNOFF PASS, 28 checks passed, and every own check passed (run 18)
+   * - timing
+     - setup +20.0 ps at SS, hold +4.0 ps at FF
+   * - workload power at TT
+     - 63.34 mW, against the goal of at most 67.5 mW (estimate); leakage 0.97 mW
+   * - SLVT share
+     - 1.1% of 61,415 cells, all 689 in the clock tree
+   * - hold cells
+     - 1,478, within the plan's budget of 2,000
+   * - views
+     - ``build/cisticola_attn_p1/views`` of that run
+
+Views of 3.0
+~~~~~~~~~~~~
+
+Each view is listed with its size and SHA-256.
+
+.. include:: ../runs/release_views_3_0.rst
+
+Known limits of 3.0
+~~~~~~~~~~~~~~~~~~~
+
+The limits of release 1.3 that do not concern its ECO hold. In addition:
+
+- The timing models are written with ``scan_mode`` free and the reset bypass arc cut, and carry arcs from ``scan_mode`` that the chip's case analysis must remove.
+- Hold at FF is +4.0 ps in the block alone, at an SRAM data input, and rests on the typical-only SRAM view.
+- The lock holds no die-area goal for the derivative yet. The plan records 29,070.0 um2 for it.
+
 Release 2.0
 -----------
 

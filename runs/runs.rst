@@ -189,6 +189,16 @@ The sign-off figures name other areas: ``cell_area_um2`` is the standard cells a
      - 0
      - 19,607, 68%
      - :doc:`17_derivative_first_layout`
+   * - 18
+     - RTL 6e4c75c, one-pipe derivative, 2309709, clean rebuild (``make GRADE=cisticola_attn_p1 release``)
+     - GDS, SIGNOFF PASS, own checks pass
+     - +14.3 (sign-off +20.0)
+     - 0
+     - +6.2 (sign-off +4.0)
+     - 0
+     - 0
+     - 19,607, 68%
+     - :doc:`18_release_3_0`
 
 Run 9 rebuilt the held-row survivor of the mutant check and made no layout, so it has no row in this table.
 Its record is "Run 9: the held-row mutant rebuilt".

@@ -27,3 +27,17 @@ cisticola_attn_1g6,setup_slack_ns,0.016237
 cisticola_attn_1g6,synth_cells,107873
 cisticola_attn_1g6,timed_endpoints,94248
 cisticola_attn_1g6,wire_length_um,1.05194e+06
+cisticola_attn_p1,bench_window_cycles,16641
+cisticola_attn_p1,cell_area_um2,9562.05
+cisticola_attn_p1,core_area_um2,16783
+cisticola_attn_p1,die_area_um2,29070
+cisticola_attn_p1,excepted_endpoints,8
+cisticola_attn_p1,exceptions,10
+cisticola_attn_p1,hold_slack_ns,0.004011
+cisticola_attn_p1,max_delays_ns,2.142
+cisticola_attn_p1,period_ns,0.714
+cisticola_attn_p1,power_mw,63.3367
+cisticola_attn_p1,setup_slack_ns,0.020035
+cisticola_attn_p1,synth_cells,54498
+cisticola_attn_p1,timed_endpoints,51694
+cisticola_attn_p1,wire_length_um,530710
