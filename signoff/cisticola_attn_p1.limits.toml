@@ -66,5 +66,9 @@ figure = "bench_window_cycles"    # cycles per head per window, sustained
 max = 17000
 
 [[goal]]
+figure = "die_area_um2"           # outline at RTL freeze 3.0: 139.212 x 208.818 um at 63% starting utilization
+max = 29100
+
+[[goal]]
 figure = "power_mw"               # workload power at TT: eight one-pipe instances draw no more than four two-pipe ones at 135 mW
 max = 67.5
