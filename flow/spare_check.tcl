@@ -2,7 +2,11 @@
 # Every spare keeps its master, its fixed place and its tie. Gates keep open
 # outputs, and each flip-flop stays on a clock net with its scan enable. Spares
 # that an ECO has used are counted but not checked.
+source [file join [file dirname [info script]] spare_plan.tcl]
+
 proc check_spares {expected {used {}}} {
+  global spare_gates control_gates spare_flop spare_tie
+  set plan_masters [concat $spare_gates $control_gates [list $spare_flop $spare_tie]]
   set block [ord::get_db_block]
   set count 0
   set faults {}
@@ -19,7 +23,7 @@ proc check_spares {expected {used {}}} {
     if {[$inst getPlacementStatus] ne "FIRM"} {
       lappend faults "$name is [$inst getPlacementStatus], not fixed"
     }
-    if {![regexp {^(NAND2xp5|NOR2xp33|NAND3xp33|AOI21xp5|OAI21xp5|AOI22xp5|AO22x1|INVx1|BUFx2|HB1xp67|TIEHIx1|TIELOx1|SDFHx1)_ASAP7_75t_[LR]$} $master]} {
+    if {$master ni $plan_masters} {
       lappend faults "$name has master $master"
     }
     foreach iterm [$inst getITerms] {

@@ -10,15 +10,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set spare_prefix spare_
-set spare_gates {
-  NAND2xp5_ASAP7_75t_L NAND2xp5_ASAP7_75t_L NOR2xp33_ASAP7_75t_L NOR2xp33_ASAP7_75t_L
-  NAND3xp33_ASAP7_75t_L AOI21xp5_ASAP7_75t_L OAI21xp5_ASAP7_75t_L AOI22xp5_ASAP7_75t_L
-  AO22x1_ASAP7_75t_L INVx1_ASAP7_75t_L INVx1_ASAP7_75t_L INVx1_ASAP7_75t_L INVx1_ASAP7_75t_L
-  BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_R TIEHIx1_ASAP7_75t_L
-}
-set control_gates {AO22x1_ASAP7_75t_L}
-set spare_flop SDFHx1_ASAP7_75t_L
-set spare_tie TIELOx1_ASAP7_75t_L
+source [file join [file dirname [info script]] spare_plan.tcl]
 set ties_per_group 3
 set grid_pitch_x 24.0
 set grid_pitch_y 21.6

@@ -10,11 +10,9 @@ known so far, then again with every pin placed.
 import re
 import sys
 
-SPARE_MASTERS = {
-    "NAND2": "NAND2xp5", "NAND3": "NAND3xp33", "NOR2": "NOR2xp33", "AOI21": "AOI21xp5",
-    "OAI21": "OAI21xp5", "AOI22": "AOI22xp5", "AO22": "AO22x1", "INV": "INVx1", "BUF": "BUFx2",
-    "DELAY": "HB1xp67", "FLOP": "SDFHx1",
-}
+# A spare's function is read from its master, whatever its drive or threshold.
+SPARE_FUNCTIONS = re.compile(r"^(NAND2|NAND3|NOR2|AOI21|OAI21|AOI22|AO22|INV|BUF|HB1|SDFH)x")
+FUNCTION_NAMES = {"HB1": "DELAY", "SDFH": "FLOP"}
 CLOCK_GROUPS = {"clk": re.compile(r"^spare_g\d+_\d+_"), "ctl_clk": re.compile(r"^spare_control\d+_")}
 
 
@@ -31,8 +29,12 @@ def read_patch(path):
         words = line.split()
         if words[0] == "net" and len(words) == 4 and words[2] == "=":
             aliases[words[1]] = words[3]
-        elif words[0] == "flop" and len(words) == 4:
-            flops.append({"name": words[1], "clock": words[2], "pins": dict([words[3].split("=")])})
+        elif words[0] == "flop" and len(words) in (4, 5):
+            pins = dict(word.split("=") for word in words[3:])
+            spare = pins.pop("spare", None)
+            if list(pins) != ["D"]:
+                fail(f"{path}:{number}: a flip-flop takes D= and at most spare=")
+            flops.append({"name": words[1], "clock": words[2], "pins": pins, "fixed": spare})
         elif words[0] == "gate" and len(words) >= 4:
             pins = dict(word.split("=") for word in words[3:])
             if "Y" not in pins:
@@ -93,8 +95,9 @@ def main():
     # FREE SPARES
     free = {}
     for name, master in masters.items():
-        if name.startswith("spare_"):
-            function = re.match(r"^([A-Za-z0-9]+?)_ASAP7", master).group(1)
+        found = SPARE_FUNCTIONS.match(master)
+        if name.startswith("spare_") and found:
+            function = FUNCTION_NAMES.get(found.group(1), found.group(1))
             free.setdefault(function, []).append(name)
     cells = [dict(flop, function="FLOP", output=flop["name"] + "_n") for flop in flops]
     cells += [dict(gate, output=gate["pins"]["Y"]) for gate in gates]
@@ -123,15 +126,15 @@ def main():
         return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
 
     def choose(cell, point):
-        master = SPARE_MASTERS[cell["function"]]
+        function = cell["function"]
         if cell.get("fixed"):
-            if cell["fixed"] not in free.get(master, []):
-                fail(f"spare {cell['fixed']} for {cell['name']} is not a free {master}")
+            if cell["fixed"] not in free.get(function, []):
+                fail(f"spare {cell['fixed']} for {cell['name']} is not a free {function}")
             return cell["fixed"]
-        candidates = [name for name in free.get(master, [])
+        candidates = [name for name in free.get(function, [])
                       if cell["function"] != "FLOP" or CLOCK_GROUPS[cell["clock"]].match(name)]
         if not candidates:
-            fail(f"no free spare {master} for {cell['name']}")
+            fail(f"no free spare {function} for {cell['name']}")
         return min(candidates, key=lambda name: (abs(places[name][0] - point[0]) + abs(places[name][1] - point[1]), name))
 
     # FIRST ROUND, IN PATCH ORDER
@@ -147,7 +150,7 @@ def main():
                 cell["place"] = point
             else:
                 spare = choose(cell, point)
-                free[SPARE_MASTERS[cell["function"]]].remove(spare)
+                free[cell["function"]].remove(spare)
                 cell["spare"] = spare
                 cell["place"] = places[spare]
             net_places.setdefault(cell["output"], []).append(cell["place"])
@@ -163,10 +166,9 @@ def main():
         if cell.get("new"):
             cell["place"] = anchor(cell, True)
         else:
-            master = SPARE_MASTERS[cell["function"]]
-            free[master].append(cell["spare"])
+            free[cell["function"]].append(cell["spare"])
             spare = choose(cell, anchor(cell, True))
-            free[master].remove(spare)
+            free[cell["function"]].remove(spare)
             cell["spare"] = spare
             cell["place"] = places[spare]
         net_places[cell["output"]].append(cell["place"])
