@@ -30,7 +30,21 @@ export FLOW_DIR = flow
 
 # Release 1.3, the 1.4 GHz grade, is a metal-only ECO of release 1.2. With
 # ECO_BASE empty, as for the 1.6 GHz grade, the whole flow runs from the RTL.
-ECO_BASE ?= $(if $(GRADE_FILE),,6ae82b85d12e9aa00c68455f5bd1f2031ce8d11b)
+RELEASE_1_2 = 6ae82b85d12e9aa00c68455f5bd1f2031ce8d11b
+ECO_PATCH = flow/error_stop_patch.txt
+ECO_MAP = flow/error_stop_map.tsv
+
+# SPARE PLAN TRIAL
+# The trial patches the error stop in the same way into the 1.6 GHz grade's own
+# layout of RTL freeze 1.1. That base is built from this commit's tree with the
+# RTL of release 1.2, and the patch's gates join this base's nets.
+ifeq ($(GRADE),cisticola_attn_1g6_trial)
+ECO_BASE = $(RELEASE_1_2)
+ECO_BASE_GRADE = cisticola_attn_1g6
+ECO_PATCH = flow/error_stop_patch_1g6.txt
+ECO_MAP = flow/error_stop_map_1g6.tsv
+endif
+ECO_BASE ?= $(if $(GRADE_FILE),,$(RELEASE_1_2))
 
 STAMPS = $(BUILD)/stamps
 stamp = $(addprefix $(STAMPS)/,$(addsuffix .md5,$(1)))
@@ -61,7 +75,7 @@ $(BUILD)/1_floorplan.odb: $(call stamp,$(NETLIST) $(setup_files) flow/floorplan.
 $(BUILD)/2_grid.odb: $(call stamp,$(BUILD)/1_floorplan.odb $(setup_files) flow/scan_swap.tcl flow/pdn.tcl flow/grid.tcl)
 	$(call run_stage,flow/grid.tcl)
 
-$(BUILD)/3_place.odb: $(call stamp,$(BUILD)/2_grid.odb $(setup_files) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_check.tcl)
+$(BUILD)/3_place.odb: $(call stamp,$(BUILD)/2_grid.odb $(setup_files) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_plan.tcl flow/spare_check.tcl)
 	$(call run_stage,flow/place.tcl)
 
 $(BUILD)/4_cts.odb: $(call stamp,$(BUILD)/3_place.odb $(setup_files) flow/cts.tcl)
@@ -73,7 +87,7 @@ $(BUILD)/5_route.odb: $(call stamp,$(BUILD)/4_cts.odb $(setup_files) flow/route.
 $(BUILD)/5_2_eco.odb: $(call stamp,$(BUILD)/5_route.odb $(setup_files) flow/eco.tcl)
 	$(call run_stage,flow/eco.tcl)
 
-$(BUILD)/6_final.odb: $(call stamp,$(BUILD)/5_2_eco.odb $(setup_files) flow/finish.tcl flow/spare_check.tcl)
+$(BUILD)/6_final.odb: $(call stamp,$(BUILD)/5_2_eco.odb $(setup_files) flow/finish.tcl flow/spare_plan.tcl flow/spare_check.tcl)
 	$(call run_stage,flow/finish.tcl)
 
 else
@@ -83,14 +97,18 @@ else
 # are that release's, and the own checks read them from there.
 ECO_BASE_DIR = $(BUILD)/base
 ECO_BASE_BUILD = $(ECO_BASE_DIR)/build/$(DESIGN)
-ECO_PATCH = flow/error_stop_patch.txt
-ECO_MAP = flow/error_stop_map.tsv
 
 $(ECO_BASE_BUILD)/6_final.odb:
 	rm -rf $(ECO_BASE_DIR)
 	mkdir -p $(ECO_BASE_DIR)
+ifeq ($(ECO_BASE_GRADE),)
 	git archive $(ECO_BASE) | tar -x -C $(ECO_BASE_DIR)
-	$(MAKE) -C $(ECO_BASE_DIR) --no-print-directory gds BUILD=build/$(DESIGN) NETLIST=build/$(DESIGN)/synth.v THREADS=$(THREADS)
+else
+	git archive HEAD | tar -x -C $(ECO_BASE_DIR)
+	git archive $(ECO_BASE) rtl | tar -x -C $(ECO_BASE_DIR)
+endif
+	$(MAKE) -C $(ECO_BASE_DIR) --no-print-directory gds $(if $(ECO_BASE_GRADE),GRADE=$(ECO_BASE_GRADE)) \
+	  BUILD=build/$(DESIGN) NETLIST=build/$(DESIGN)/synth.v THREADS=$(THREADS)
 
 $(BUILD)/1_floorplan.odb $(BUILD)/3_place.odb $(BUILD)/3_place.def $(BUILD)/reports/3_place_spares.rpt &: $(ECO_BASE_BUILD)/6_final.odb
 	mkdir -p $(BUILD)/reports
@@ -98,7 +116,7 @@ $(BUILD)/1_floorplan.odb $(BUILD)/3_place.odb $(BUILD)/3_place.def $(BUILD)/repo
 	cp $(ECO_BASE_BUILD)/reports/3_place_spares.rpt $(BUILD)/reports/
 
 $(BUILD)/6_final.odb: $(BUILD)/reports/3_place_spares.rpt \
-  $(call stamp,$(ECO_BASE_BUILD)/6_final.odb $(setup_files) flow/error_stop_eco.tcl flow/spare_check.tcl $(ECO_MAP))
+  $(call stamp,$(ECO_BASE_BUILD)/6_final.odb $(setup_files) flow/error_stop_eco.tcl flow/spare_plan.tcl flow/spare_check.tcl $(ECO_MAP))
 	@mkdir -p $(BUILD)/logs
 	ECO_START=$(ECO_BASE_BUILD)/6_final.odb ECO_MAP=$(ECO_MAP) ECO_SPARES=$$(cat $(BUILD)/reports/3_place_spares.rpt) \
 	  $(PNR) -no_splash -no_init -threads $(THREADS) -exit flow/error_stop_eco.tcl 2>&1 | tee $(BUILD)/logs/error_stop_eco.log
@@ -106,10 +124,10 @@ $(BUILD)/6_final.odb: $(BUILD)/reports/3_place_spares.rpt \
 # The map is generated from the patch and the start layout, and committed.
 # check-eco-map makes it again and compares.
 .PHONY: eco-map check-eco-map
-eco-map: $(ECO_BASE_BUILD)/6_final.odb
+eco-map: $(ECO_BASE_BUILD)/6_final.odb $(ECO_PATCH)
 	python3 scripts/eco_map.py $(ECO_PATCH) $(ECO_BASE_BUILD)/6_final.def $(ECO_MAP)
 
-check-eco-map: $(ECO_BASE_BUILD)/6_final.odb
+check-eco-map: $(ECO_BASE_BUILD)/6_final.odb $(ECO_PATCH)
 	python3 scripts/eco_map.py $(ECO_PATCH) $(ECO_BASE_BUILD)/6_final.def $(BUILD)/error_stop_map.tsv
 	diff $(ECO_MAP) $(BUILD)/error_stop_map.tsv
 
