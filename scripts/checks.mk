@@ -74,3 +74,23 @@ path-table: $(BUILD)/6_final.odb
 	  $(STA) -no_splash -threads $(THREADS) -exit scripts/path_table.tcl > $(CHECK_DIR)/path_table.log 2>&1 || \
 	  { tail -5 $(CHECK_DIR)/path_table.log; exit 1; }
 	@sed -n '1,/^$$/p' $(CHECK_DIR)/path_table.txt
+
+# ECO PATHS
+# The worst setup path at SS and hold path at FF through each cell of the ECO
+# map, and the worst paths of each clock, on the ECO layout and on its base.
+.PHONY: eco-paths
+eco-paths: $(BUILD)/6_final.odb
+	@mkdir -p $(CHECK_DIR)/eco_paths
+	@for corner in SS FF; do \
+	  for side in eco base; do \
+	    if [ $$side = eco ]; then dir=$(BUILD); map=$(ECO_MAP); else dir=$(ECO_BASE_BUILD); map=; fi; \
+	    ECO_NETLIST=$$dir/6_final.v ECO_SPEF=$$dir/6_final.spef ECO_CORNER=$$corner ECO_MAP=$$map \
+	    ECO_TABLE=$(CHECK_DIR)/eco_paths/$${side}_$$corner.tsv \
+	      $(STA) -no_splash -threads $(THREADS) -exit scripts/eco_paths.tcl > $(CHECK_DIR)/eco_paths/$${side}_$$corner.log 2>&1 || \
+	      { tail -5 $(CHECK_DIR)/eco_paths/$${side}_$$corner.log; exit 1; }; \
+	    echo "$$side at $$corner:"; column -t -s "$$(printf '\t')" $(CHECK_DIR)/eco_paths/$${side}_$$corner.tsv; \
+	  done; \
+	done
+	python3 scripts/eco_reach.py $(ECO_MAP) $(BUILD)/6_final.v $(BUILD)/6_final.def \
+	  $(CHECK_DIR)/eco_paths/eco_SS.tsv $(CHECK_DIR)/eco_paths/eco_FF.tsv $(CHECK_DIR)/eco_paths/reach.tsv
+	@column -t -s "$$(printf '\t')" $(CHECK_DIR)/eco_paths/reach.tsv
