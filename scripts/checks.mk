@@ -31,6 +31,18 @@ check-spares: $(BUILD)/6_final.odb
 scan-flush: $(BUILD)/6_final.odb
 	SCAN_DIR=$(CHECK_DIR)/scan_flush $(PYTHON_EXE) scripts/scan_flush.py $(BUILD)/6_final.v
 
+# GATE-LEVEL STOP BENCH
+# The error stop bench of the configuration on a routed netlist, so that a
+# metal-only ECO is judged at its ports. The default netlist comes with the
+# final layout.
+GATE_STOP_NETLIST ?= $(BUILD)/6_final.v
+GATE_STOP_CONFIG ?= $(STOP_CONFIG)
+GATE_STOP_DIR ?= $(CHECK_DIR)/gate_stop_bench
+
+.PHONY: gate-stop-bench
+gate-stop-bench: $(if $(filter $(BUILD)/6_final.v,$(GATE_STOP_NETLIST)),$(BUILD)/6_final.odb)
+	python3 scripts/gate_bench.py $(GATE_STOP_NETLIST) --config $(GATE_STOP_CONFIG) --top $(STOP_TOP) --work $(GATE_STOP_DIR)
+
 # POWER REPORT
 # Power by unit and by class at the workload's activity, from a gate-level run
 # of the workload on the stage's netlist. POWER_STAGE is 3_place, 4_cts or
