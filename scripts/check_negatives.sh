@@ -164,6 +164,13 @@ expect path_table 'FAIL  no path in the groups: bus spine, slave, pipe control' 
   env PATH_NETLIST="$out/hierarchy/6_final.v" PATH_SPEF= PATH_TABLE="$out/path_table.txt" \
   $sta -no_splash -threads 2 -exit scripts/path_table.tcl
 
+# GATE-LEVEL STOP BENCH
+# Bit 0 of ERROR_STOP stuck at 0 in a copy of the final netlist. The bench
+# build alone takes about six minutes at 4 threads.
+derive gate_stop python3 $cases/derive.py stop-stuck "$build/6_final.v" "$out/gate_stop/6_final.v" ${ECO_MAP:-}
+expect gate_stop '\+test=regs +BENCH FAIL .*register 080 reads 0000000[02], expected 0000000[13]' 'gate_bench: FAIL' -- \
+  python3 scripts/gate_bench.py "$out/gate_stop/6_final.v" --config "${STOP_CONFIG:?}" --work "$out/gate_stop"
+
 # POWER REPORT
 expect power_saif 'FAIL  activity file .*truncated.saif not read' 'power_report: FAIL' -- \
   env POWER_DIR="$out/power_report" python3 scripts/power_report.py "$build" 6_final --saif $cases/power_report/truncated.saif

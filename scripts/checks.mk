@@ -61,7 +61,7 @@ NEGATIVE_DIR ?= $(CHECK_DIR)/negatives
 .PHONY: check-negatives release-record
 check-negatives: $(BUILD)/6_final.odb $(BUILD)/3_place.odb
 	NEGATIVE_DIR=$(NEGATIVE_DIR) PNR="$(PNR)" STA="$(STA)" FOUR_STATE_SIM="$(FOUR_STATE_SIM)" RTL_FILES="$(RTL_FILES)" \
-	  bash scripts/check_negatives.sh
+	  STOP_CONFIG=$(STOP_CONFIG) ECO_MAP=$(ECO_MAP) bash scripts/check_negatives.sh
 
 # RELEASE RECORD
 # The record takes the views as they stand, and fails on a missing one. With

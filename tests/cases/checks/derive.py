@@ -122,10 +122,29 @@ def hierarchy(source, target):
     print(f"{target}: {count} names moved under u_block")
 
 
+# ERROR_STOP BIT 0 STUCK AT 0
+# The flip-flop of bit 0 takes a constant D. It is cfg_stop where the RTL
+# holds the register, and after the ECO the spare that the map gives
+# stop_register0.
+def stop_stuck(source, target, eco_map=""):
+    text = Path(source).read_text()
+    names = [r"\\(?:u_attn\.)?u_regs\.cfg_stop(?:\[0\])?\$\S*"]
+    if eco_map:
+        rows = [line.split("\t") for line in Path(eco_map).read_text().splitlines()]
+        names += [re.escape(row[3]) for row in rows if row[:2] == ["flop", "stop_register0"]]
+    pattern = re.compile(r"^(\s*SDF\w+\s+(" + "|".join(names) + r")\s*\([^;]*?\.D\()([^()]*)\)", re.M)
+    found = pattern.findall(text)
+    if len(found) != 1:
+        fail(f"{len(found)} flip-flops of ERROR_STOP bit 0 found in {source}")
+    Path(target).parent.mkdir(parents=True, exist_ok=True)
+    Path(target).write_text(pattern.sub(r"\g<1>1'b0)", text))
+    print(f"{target}: D of {found[0][1]} tied to 0 (was {found[0][2]})")
+
+
 COMMANDS = {"abstract": abstract, "array-top": array_top, "liberty-table": liberty_table, "egress-reset": egress_reset,
-            "hierarchy": hierarchy}
+            "hierarchy": hierarchy, "stop-stuck": stop_stuck}
 
 if __name__ == "__main__":
-    if len(sys.argv) != 4 or sys.argv[1] not in COMMANDS:
-        sys.exit(f"usage: derive.py {'|'.join(COMMANDS)} SOURCE TARGET")
-    COMMANDS[sys.argv[1]](sys.argv[2], sys.argv[3])
+    if len(sys.argv) not in (4, 5) or sys.argv[1] not in COMMANDS:
+        sys.exit(f"usage: derive.py {'|'.join(COMMANDS)} SOURCE TARGET [ECO_MAP]")
+    COMMANDS[sys.argv[1]](*sys.argv[2:])
