@@ -45,7 +45,7 @@ def extra_bench(config_path, top):
     return entries[0], design
 
 
-# The last name of each item of the ANSI port list.
+# Port names from the ANSI header, the last word of each item
 def design_ports(design):
     top = design["top"]
     for name in design["files"]:
@@ -58,8 +58,8 @@ def design_ports(design):
 
 # NETLIST UNDER THE DESIGN'S NAME
 # The bench instantiates the design's top by name, so the netlist module is
-# renamed and a wrapper of that name holds it. Ports that the netlist alone
-# has are scan ports, and their inputs are tied to 0 in the wrapper.
+# renamed and a wrapper of that name holds it. Inputs that the netlist alone
+# has (scan ports added in the layout) are tied to 0 in the wrapper.
 def wrap_netlist(netlist, module, top, shared, ports, cells, text, work):
     names = [name for direction, msb, lsb, name in ports]
     missing = [name for name in shared if name not in names]
