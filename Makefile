@@ -320,6 +320,23 @@ check-array: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)
 	done; \
 	exit $$failed
 
+# The same row timed flat, every instance the routed netlist with its own copy
+# of the corner's parasitics, in one session for each corner. The views are
+# read as they stand, so the check runs on any views folder and fails on a
+# missing one rather than building it.
+FLAT_DIR ?= $(VIEWS)/flat
+.PHONY: check-flat-array
+check-flat-array:
+	@mkdir -p $(FLAT_DIR); \
+	failed=0; \
+	for corner in SS FF; do \
+	  FLAT_CORNER=$$corner FLAT_NETLIST=$(VIEWS)/$(DESIGN).v FLAT_SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef \
+	  FLAT_ARRIVAL=$(VIEWS)/$(DESIGN)_$$corner.arrival FLAT_DIR=$(FLAT_DIR) \
+	    /usr/bin/time -f "flat_array $$corner: wall %e s, peak %M KB, $(THREADS) threads" \
+	    $(STA) -no_splash -threads $(THREADS) -exit scripts/flat_array.tcl 2>&1 | tee $(FLAT_DIR)/flat_array_$$corner.log || failed=1; \
+	done; \
+	exit $$failed
+
 # The bad inputs of the view checks are derived from these views.
 check-negatives: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_SS.lib
 
@@ -366,7 +383,7 @@ signoff:
 	status=0; \
 	signoff run signoff/$(GRADE).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --record || status=1; \
 	$(MAKE) --no-print-directory -k model-test xcheck gate-mutants stop-mutants check-floorplan checks check-abstract check-liberty \
-	  check-array $(if $(filter cisticola_attn,$(DESIGN)),check-pins-release) path-table check-negatives formal \
+	  check-array check-flat-array $(if $(filter cisticola_attn,$(DESIGN)),check-pins-release) path-table check-negatives formal \
 	  $(if $(ECO_BASE),check-eco-map mask-list) || status=1; \
 	exit $$status
 
