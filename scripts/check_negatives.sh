@@ -145,6 +145,18 @@ expect array_count 'FAIL  [36] pipes in the row for the 8 heads' 'array_check SS
   "${array[@]}" GRADE_FILE="$out/array_count.tcl" ARRAY_LEF="$views/$design.lef" ARRAY_DIR="$out/array_count" \
   $sta -no_splash -threads 2 -exit scripts/array_check.tcl
 
+# FLAT ARRAY
+# Both cases stop before the parasitics are read, so they take a minute.
+flat=(env FLAT_CORNER=SS FLAT_ARRIVAL="$views/${design}_SS.arrival")
+expect flat_spef 'FAIL  input \S+/absent_SS\.spef is missing' 'flat_array SS: not timed' -- \
+  "${flat[@]}" FLAT_NETLIST="$views/$design.v" FLAT_SPEF="$out/flat/absent_SS.spef" FLAT_DIR="$out/flat_spef" \
+  $sta -no_splash -threads 2 -exit scripts/flat_array.tcl
+derive flat_bus_bit python3 $cases/derive.py bus-bit "$views/$design.v" "$out/flat/bus_bit.v"
+expect flat_bus_bit 'FAIL  [0-9]+ east bus pins joined directly to the west pin of the next instance, [0-9]+ bus pins not \(first: slice1/tok_in_data\[255\]' \
+  'flat_array SS: [0-9]+ instances, 1 failed, not timed' -- \
+  "${flat[@]}" FLAT_NETLIST="$out/flat/bus_bit.v" FLAT_SPEF="$views/${design}_SS.spef" FLAT_DIR="$out/flat_bus_bit" \
+  $sta -no_splash -threads 2 -exit scripts/flat_array.tcl
+
 # FOUR-STATE CHECK AFTER RESET
 derive xcheck python3 $cases/derive.py egress-reset rtl/egress_slot.sv "$out/xcheck_rtl/egress_slot.sv"
 expect xcheck 'XCHECK FAIL [0-9]+: tok_out_valid [01] res_out_valid x' 'xcheck: FAIL' -- \

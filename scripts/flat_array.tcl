@@ -204,7 +204,7 @@ for {set index 0} {$index < $instances - 1} {incr index} {
 }
 set message "$joined east bus pins joined directly to the west pin of the next instance"
 if {[llength $apart]} {
-  append message ", [llength $apart] bus pins not (first: [lrange $apart 0 2])"
+  append message ", [llength $apart] bus pins not (first: [join [lrange $apart 0 2] {, }])"
 }
 check [expr {[llength $apart] == 0 && $joined > 0}] $message
 if {$failures} {
@@ -266,10 +266,10 @@ foreach driver [dict get $listed unannotated] {
 set partial [dict get $listed partial]
 set message "parasitics reach every load, [llength [dict get $listed unannotated]] drivers of nothing have none"
 if {[llength $loaded]} {
-  append message ", [llength $loaded] drivers with loads have none (first: [lrange $loaded 0 2])"
+  append message ", [llength $loaded] drivers with loads have none (first: [join [lrange $loaded 0 2] {, }])"
 }
 if {[llength $partial]} {
-  append message ", [llength $partial] drivers reach only some loads (first: [lrange $partial 0 2])"
+  append message ", [llength $partial] drivers reach only some loads (first: [join [lrange $partial 0 2] {, }])"
 }
 check [expr {[llength $loaded] == 0 && [llength $partial] == 0}] $message
 

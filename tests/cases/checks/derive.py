@@ -122,8 +122,25 @@ def hierarchy(source, target):
     print(f"{target}: {count} names moved under u_block")
 
 
+# NETLIST WITHOUT ONE BUS BIT
+# The top bit of the token bus output leaves the port list, and its driver
+# drives an inner wire instead, so the east neighbour's tok_in_data[255] is
+# left open in the flat row.
+def bus_bit(source, target):
+    text = Path(source).read_text()
+    declaration = " output [255:0] tok_out_data;\n"
+    connection = "(tok_out_data[255])"
+    if text.count(declaration) != 1 or text.count(connection) != 1:
+        fail(f"tok_out_data and its bit 255 found {text.count(declaration)} and {text.count(connection)} times in {source}")
+    text = text.replace(declaration, " output [254:0] tok_out_data;\n wire tok_out_data_open;\n")
+    text = text.replace(connection, "(tok_out_data_open)")
+    Path(target).parent.mkdir(parents=True, exist_ok=True)
+    Path(target).write_text(text)
+    print(f"{target}: tok_out_data[255] removed from the ports")
+
+
 COMMANDS = {"abstract": abstract, "array-top": array_top, "liberty-table": liberty_table, "egress-reset": egress_reset,
-            "hierarchy": hierarchy}
+            "hierarchy": hierarchy, "bus-bit": bus_bit}
 
 if __name__ == "__main__":
     if len(sys.argv) != 4 or sys.argv[1] not in COMMANDS:
