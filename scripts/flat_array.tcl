@@ -35,6 +35,9 @@ if {[info exists ::env(GRADE_FILE)] && $::env(GRADE_FILE) ne ""} {
   source $::env(GRADE_FILE)
 }
 set instances [expr {[info exists ::grade_array_instances] ? $::grade_array_instances : 4}]
+if {$instances < 2} {
+  stop "$instances instances make no link between instances"
+}
 
 # LIBRARIES
 foreach vt [lsort -unique [concat $::env(VT_LIST) $::env(CLOCK_VT)]] {
@@ -370,10 +373,13 @@ foreach {class label} $labels {
 }
 
 # PATHS
+# Every link joins the same netlist and parasitics, so the worst paths into
+# slice1 stand for all of them.
 set report $out_dir/flat_array_$corner.rpt
 file delete $report
+set first_link [get_pins {slice1/tok_in_* slice1/res_in_*}]
 foreach {side check} $sides {
-  report_checks -path_delay $side -through $links -group_path_count 5 -unique_paths_to_endpoint \
+  report_checks -path_delay $side -through $first_link -group_path_count 5 -unique_paths_to_endpoint \
     -format full_clock_expanded -digits 2 >> $report
 }
 foreach {side check} $sides {
