@@ -46,6 +46,19 @@ ECO_MAP = flow/error_stop_map_1g6.tsv
 endif
 ECO_BASE ?= $(if $(GRADE_FILE),,$(RELEASE_1_2))
 
+# The trial is judged by the sign-off command's timing and frozen checks, the
+# ECO netlist proved equal to RTL freeze 1.3, the error stop bench on that
+# netlist and the paths through the ECO cells beside the base's.
+.PHONY: trial
+trial: $(BUILD)/6_final.gds $(NETLIST)
+	@mkdir -p build/signoff
+	status=0; \
+	signoff run signoff/$(GRADE).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --only timing,frozen --out build/signoff/$(GRADE) \
+	  2>&1 | tee build/signoff/$(GRADE).log || status=1; \
+	$(MAKE) --no-print-directory -k check-eco-map equiv gate-stop-bench eco-paths \
+	  EQ_NETLIST=$(BUILD)/6_final.v EQ_SCAN=1 EQ_ECO_MAP=$(ECO_MAP) VT_LIST="$(sort $(VT_LIST) $(CLOCK_VT))" || status=1; \
+	exit $$status
+
 STAMPS = $(BUILD)/stamps
 stamp = $(addprefix $(STAMPS)/,$(addsuffix .md5,$(1)))
 
@@ -401,7 +414,7 @@ signoff:
 	status=0; \
 	signoff run signoff/$(GRADE).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --record || status=1; \
 	$(MAKE) --no-print-directory -k model-test xcheck gate-mutants stop-mutants check-floorplan checks check-abstract check-liberty \
-	  check-array check-flat-array $(if $(filter cisticola_attn,$(DESIGN)),check-pins-release) path-table check-negatives formal \
+	  check-array check-flat-array $(if $(filter cisticola_attn,$(DESIGN)),check-pins-release) path-table gate-stop-bench check-negatives formal \
 	  $(if $(ECO_BASE),check-eco-map mask-list) || status=1; \
 	exit $$status
 
