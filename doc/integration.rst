@@ -149,34 +149,35 @@ Its clocks must be propagated, because with ideal clocks OpenSTA takes each mode
 
 The chip tree must therefore deliver:
 
-- ``clk`` to each instance at most 67.2 ps later and at most 248.5 ps earlier than to its west neighbour. These are the hold slack at FF and the setup slack at SS between instances, after uncertainty.
-- ``ctl_clk`` to each instance at most 51.4 ps later and at most 13.5 ps earlier than ``clk`` to the same instance. These are the worst crossing slacks in the block (table below).
+- ``clk`` to each instance at most 66.5 ps later and at most 202.8 ps earlier than to its west neighbour. These are the hold slack at FF and the setup slack at SS between instances of release 1.3, after uncertainty, the smaller of the model check (run 12) and flat timing (run 19).
+- ``ctl_clk`` to each instance at most 14.0 ps later and at most 16.6 ps earlier than ``clk`` to the same instance. These are the worst crossing slacks in release 1.3's block (table below): a later ``ctl_clk`` eats the setup slack from ``ctl_clk`` to ``clk`` at SS, and an earlier one the hold slack from ``ctl_clk`` to ``clk`` at FF.
 - The feeder's launching registers, the result sink's capturing registers and the AXI4-Lite fabric's registers clocked at the block's mean arrival, that is later than the block's clock pins by the mean arrival above.
 
 .. list-table::
    :header-rows: 1
 
-   * - crossing, worst slack (ps)
+   * - crossing in release 1.3, worst slack (ps)
      - SS
      - TT
      - FF
    * - ``clk`` to ``ctl_clk``, setup
-     - 159.63
-     - 323.28
-     - 407.63
+     - 23.83
+     - 232.10
+     - 345.38
    * - ``clk`` to ``ctl_clk``, hold
-     - 101.28
-     - 68.54
-     - 51.49
+     - 104.56
+     - 65.83
+     - 42.53
    * - ``ctl_clk`` to ``clk``, setup
-     - 63.36
-     - 259.37
-     - 367.90
+     - 14.04
+     - 225.28
+     - 346.16
    * - ``ctl_clk`` to ``clk``, hold
-     - 53.19
-     - 31.10
-     - 13.57
+     - 61.36
+     - 36.05
+     - 16.60
 
+The bounds of release 1.0 were 67.2 and 248.5 ps for ``clk`` and 51.4 and 13.5 ps for ``ctl_clk``, so a chip built to them must check them again. The worst crossings of release 1.3 run through the error stop's spare cells: the ``ERROR_STOP`` flip-flop to the pipe's query load (``ctl_clk`` to ``clk``) and the core errors to the bias stage (``clk`` to ``ctl_clk``), where release 1.2's worst crossings had about 60 and 130 ps of setup at SS.
 The timing models hold no internal crossing, so the view build reports these slacks in its log (``logs/timing_view_CORNER.log`` of the views folder).
 
 Bus pass-through
@@ -305,7 +306,6 @@ Not checked
 ~~~~~~~~~~~
 
 - The chip's clock tree and grid. The skew bounds and the drop share above are what they must meet.
-- Flat timing of four instances from their netlists and parasitics. The array was timed from the models alone.
 - Capture with ``scan_mode`` = 1. Only the functional and shift modes are signed off.
 - The three SPEF files carry the same resistances and capacitances, because the kit's extraction rules hold one corner. They differ only in the order of the coupling capacitances.
 - The abstract carries no antenna data, so the chip router can't judge antennas on its wires to the north pins.
@@ -478,4 +478,4 @@ Views and checks
 
 The views are those of the two-pipe macro under the name ``cisticola_attn_p1``, and the release note lists them with their checksums.
 On the release build the models met full timing within 0.84 ps at every corner (``make check-liberty``), the pitch equalled the abstract's width and 3,759 east pins joined their partners directly (``make check-array``), and the 537 pin pairs were level on the abstract (``make check-abstract``).
-Flat timing of eight instances from their netlists was not run.
+Flat timing of eight instances from the routed netlist and each instance's SPEF (``make check-flat-array``, run 19) met setup and hold at SS and FF: between instances +207.49 ps of setup at SS and +69.54 ps of hold at FF, within 0.61 ps of the array check, and inside an instance +14.64 ps of setup at SS and +6.17 ps of hold at FF, an SRAM data input (an estimate).

@@ -573,6 +573,46 @@ VT plan
 - Hold at FF: the trial lowered the worst hold slack in the flow's session from 6.0 to 4.8 ps and left no end failing.
   Hold repair runs after each swap, so the cost shows as hold cells, which stay within the budget of 3,000.
 
+Spare cells of the grade
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+A late change to this grade must close at 625 ps through spares, so we tried one of the size of the error stop before relying on it.
+The trial builds the grade's flow on RTL freeze 1.1 (release 1.2's RTL) as the base, patches the error stop into its spares as release 1.3 did, routes it metal-only and judges it at 625 and 1,250 ps (run 20).
+The patch keeps release 1.3's decode, register and responses, 53 gates and 2 flip-flops in all, and joins the pipes where this base's gates allow.
+
+The change puts the core errors, launched on ``clk``, into the idle status that the control write decode reads on ``ctl_clk``, so they have one 625 ps period.
+Behind the idle status the decode takes about 360 ps at SS to the write error and state registers, and the error flip-flop's clock-to-output about 110 ps, which leaves about 130 ps for the patch's gates and the wire from the error flip-flops to the decode, 20 to 45 um.
+With the spares of release 2.0 (LVT, ``xp33`` and ``xp5`` drive), each gate on such a wire costs 40 to 100 ps, and three are needed, so the best patch missed by 60.6 ps (the first, with release 1.3's pipe stop, by 154.8 ps).
+
+Every logic spare of this grade is therefore a SLVT cell of x1 drive or more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - release 2.0
+     - this grade
+   * - 2 NAND2, 2 NOR2, NAND3, AOI21, OAI21, AOI22
+     - ``xp5`` or ``xp33``, LVT
+     - ``x1``, SLVT
+   * - AO22 (2 in a control group)
+     - ``AO22x1`` LVT
+     - ``AO22x2`` SLVT
+   * - 4 inverters, 1 buffer
+     - ``INVx1``, ``BUFx2``, LVT
+     - ``INVx2``, ``BUFx4``, SLVT
+   * - flip-flops, delay cell, ties
+     - ``SDFHx1`` LVT, ``HB1xp67`` RVT, ``TIELOx1`` and ``TIEHIx1`` LVT
+     - the same
+
+- The groups keep their number, grid and places, 1,092 cells with 60 flip-flops. Their area grows from 85 to 109 um2.
+- The 762 SLVT spares add 0.6% to the SLVT share, whose limit is 28%.
+- A tied-off SLVT gate leaks more than an LVT one, so the spares' leakage grows. The release figures give it.
+- The plan is the grade's (``::grade_spare_gates`` and ``::grade_control_gates`` in its settings), and the 1.4 GHz grade and the derivative keep theirs.
+
+With this plan the same patch met 625 ps with +3.1 ps at SS and +6.3 ps of hold at FF (run 20).
+A change of this size through spares costs this grade no new cell, but a change whose gates lie farther from their logic than the error stop's may still miss.
+
 What stays and what changes
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -582,9 +622,9 @@ What stays and what changes
    * - item
      - 1.6 GHz grade
      - reason
-   * - RTL, outline, pins and pin order, macro places, channels, spine regions, power grid, spare cells, scan chains, clock tree recipe, hold margins
+   * - RTL, outline, pins and pin order, macro places, channels, spine regions, power grid, spare groups, scan chains, clock tree recipe, hold margins
      - as in release 1.3
-     - the trial met every end without them, and the pins and outline are the chip's. The spares stay LVT and as placed in release 1.2's plan. A metal-only change through them costs what release 1.3's error stop did, which misses 625 ps by up to 81 ps on the control paths, so a late change to this grade is not assured as metal-only
+     - the trial met every end without them, and the pins and outline are the chip's. The spare groups stand as in release 1.2's plan, and from release 2.1 their logic cells are SLVT of x1 drive or more (Spare cells of the grade)
    * - periods
      - 625 and 1,250 ps, in the grade's file
      - the grade
