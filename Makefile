@@ -183,15 +183,15 @@ clean:
 CI_BUILD ?= build/ci/run
 CI_CONFIG = signoff/$(GRADE).toml
 CI_CORES ?= $(THREADS)
-CI_STEPS = function gates flow early floorplan equivalence grade
+CI_STEPS = function gates flow early floorplan equivalence
 # The netlist path is exported, so each stage call names it with the build folder.
 CI_MAKE = $(MAKE) --no-print-directory BUILD=$(CI_BUILD) NETLIST=$(CI_BUILD)/synth.v
 
-.PHONY: ci ci-report $(addprefix ci-,$(CI_STEPS))
+.PHONY: ci ci-report ci-grade ci-derivative $(addprefix ci-,$(CI_STEPS))
 
-# The one-pipe derivative has its own RTL top and bench, so its steps run
-# beside the others from the start, at the same thread count, and its log
-# follows theirs.
+# The 1.6 GHz grade's steps and the one-pipe derivative's, which has its own
+# RTL top and bench, run beside the 1.4 GHz grade's from the start, each at the
+# same thread count, and their logs follow.
 CI_DERIVATIVE = cisticola_attn_p1
 CI_DERIVATIVE_STEPS = function gates flow early floorplan equivalence
 
@@ -200,6 +200,8 @@ ci:
 	start=$$(date +%s); \
 	{ $(MAKE) --no-print-directory ci-derivative > build/ci/$(CI_DERIVATIVE).log 2>&1; \
 	  echo "CI derivative: $$(( $$(date +%s) - start )) s" >> build/ci/$(CI_DERIVATIVE).log; } & derivative=$$!; \
+	{ $(MAKE) --no-print-directory ci-grade > build/ci/$(CI_GRADE).log 2>&1; \
+	  echo "CI grade: $$(( $$(date +%s) - start )) s" >> build/ci/$(CI_GRADE).log; } & grade=$$!; \
 	failed=""; \
 	for step in $(CI_STEPS); do \
 	  start=$$(date +%s); \
@@ -207,7 +209,9 @@ ci:
 	  echo "CI $$step: $$(( $$(date +%s) - start )) s"; \
 	done; \
 	wait $$derivative || true; \
-	cat build/ci/$(CI_DERIVATIVE).log; \
+	wait $$grade || true; \
+	cat build/ci/$(CI_GRADE).log build/ci/$(CI_DERIVATIVE).log; \
+	grep -q '^CI grade $(CI_GRADE) PASS$$' build/ci/$(CI_GRADE).log || failed="$$failed grade"; \
 	grep -q '^CI derivative $(CI_DERIVATIVE) PASS$$' build/ci/$(CI_DERIVATIVE).log || failed="$$failed derivative"; \
 	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
 	echo "CI PASS"
@@ -242,7 +246,8 @@ ci-grade:
 	for step in flow early floorplan equivalence; do \
 	  $(MAKE) --no-print-directory ci-$$step GRADE=$(CI_GRADE) CI_BUILD=build/ci/$(CI_GRADE) || failed="$$failed $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "CI grade $(CI_GRADE) FAIL:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "CI grade $(CI_GRADE) FAIL:$$failed"; exit 1; fi; \
+	echo "CI grade $(CI_GRADE) PASS"
 
 # The flow step builds to the routed layout before fill, or in an ECO to the
 # patched layout.
