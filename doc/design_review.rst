@@ -356,3 +356,64 @@ The only RTL change is the new top, so there was no RTL to review.
      - Result traffic grows from west to east along the array, so the bus traffic is not the same in every instance. The power figure still holds, since the workload carries all eight heads, the traffic of the east end.
      - Reworded.
      - sign-off ``power`` on the derivative's workload
+
+Spare plan of the 1.6 GHz grade
+-------------------------------
+
+The plan's Spare cells of the grade section (Timing budgets, Speed grade) was reviewed from the requirements, the plan, the interface note and the grade's targets alone, after the spare plan trial had met.
+Run 21 is the trial, and run 22 the release of the grade with the new plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - The section promised that a change closes through spares without saying how far or how deep. A change between two registers whose nearest group lies near the reach bound of 35 um takes about 70 um of detour wire, which the +3.1 ps of the trial does not cover.
+     - The section gives the cost of each SLVT x1 gate on the trial's worst path (17 to 37 ps at SS with up to 45 um of wire) and states what the plan promises: a change of the error stop's size, with its gates within about 45 um of their logic, on a path that leaves the patch about 85 ps. Other changes may miss. The reach bound stays 35 um.
+     - run 21, ``make eco-paths`` (each spare's cell, drive, threshold, reach and slack)
+   * - S2
+     - high
+     - The section did not say which timer gave +3.1 ps, and the flow's own figures differ from sign-off's by a few ps.
+     - The trial is judged by the sign-off command's timing and frozen checks in both modes, and the section gives their figures.
+     - run 21, sign-off ``slack`` with the trial's configuration
+   * - S3
+     - medium
+     - A patch that shares gates between the pipes could stop pipe 0 on pipe 1's errors, and no functional check of the trial's netlist was stated.
+     - The patch keeps each pipe's own terms, and the trial's netlist is proved equal to RTL freeze 1.3 and runs the error stop testbench.
+     - run 21, ``make equiv`` with the ECO map and ``make gate-stop-bench``
+   * - S4
+     - medium
+     - The budget of 130 ps for the patch left out the capturing register's setup and the skew between the two trees.
+     - Recomputed from the trial's worst path: about 560 ps between the error flip-flop's clock pin and the capture, 115 ps of clock-to-output and 360 ps of decode leave about 85 ps.
+     - run 21, ``make eco-paths``
+   * - S5
+     - medium
+     - With a fast SLVT ``BUFx4`` in place of the LVT ``BUFx2``, a group holds one hold element, its ``HB1xp67``, and a short path through fast spares may need more.
+     - Stated: a hold repair of more than one delay cell takes them from two groups. The trial's patch held +6.3 ps at FF with none.
+     - run 21, sign-off ``slack`` at FF
+   * - S6
+     - medium
+     - The grade closes 625 ps with the threshold swap, which a metal-only change cannot run, so a path of little slack cannot be won back.
+     - Stated: a metal-only change runs no swap, sizing or hold repair, and the frozen check holds every base cell.
+     - sign-off ``frozen`` with the trial's configuration
+   * - S7
+     - medium
+     - The new spares come only with a new release of the grade. A chip that holds release 2.0 keeps the LVT spares, the section said nothing of release 2.0's rebuild, and the trial patched a base of freeze 1.1, not the new release's database.
+     - Stated: the plan takes effect with release 2.1, release 2.0 builds from db86588 and keeps the LVT spares, and a trial on release 2.1's own database was not run.
+     - run 22
+   * - S8
+     - not adopted
+     - The interface note does not say at which edge the write decode sees a stop that an error has just made, and a spare flip-flop that retimed the path would move the answer by one cycle.
+     - A metal-only change must equal the RTL cycle for cycle, which the equivalence check proves, so no patch may retime the path. The RTL defines the edge, and the note is unchanged.
+     - run 21, ``make equiv``
+   * - S9
+     - low
+     - The Spare cells section still said the gates are LVT for every grade, the control groups' tie loads were wrong, and the area and leakage of the new spares were not derived.
+     - The Spare cells section names the grade's exception, the tie loads of a control group are corrected (37 inputs, about 12 a tie), and the area (84.9 to 109.4 um2, from the masters' sizes) and leakage (about 0.01 mW) are derived.
+     - sign-off ``electrical`` and ``power`` in run 22, ``make check-vt``

@@ -323,9 +323,9 @@ Each group holds one of each for one such change, and two of the gates used most
    * - 4 inverters, 1 buffer, 1 delay cell
      - 4 ``INVx1``, ``BUFx2`` (LVT), ``HB1xp67`` (RVT)
    * - 4 tie cells
-     - 3 ``TIELOx1``, which tie the group's 32 inputs about ten each, and a free ``TIEHIx1``
+     - 3 ``TIELOx1``, which tie the group's 32 inputs about ten each (37, about 12 each, in a control group), and a free ``TIEHIx1``
 
-Gates and buffers are LVT, so that a repair made of spares is as fast as the logic around it.
+Gates and buffers are LVT, so that a repair made of spares is as fast as the logic around it. The 1.6 GHz grade uses SLVT gates of x1 drive or more from release 2.1 (Speed grade, Spare cells of the grade).
 
 - There are 48 ``clk`` groups at the points of a 24 x 21.6 um grid that lie off the macros and channel blockages, and 6 ``ctl_clk`` groups at the centres of the control registers' clusters after global placement and a first legalization. Each centre is the point nearest to the farthest register of its cluster, since the reach below bounds that distance. That is 1,092 cells with 60 flip-flops and 85 um2. It is 1.3% of the 82,371 synthesized logic cells (the cells without buffers, inverters, ties and macros) and 0.5% of the 17,776 um2 of standard cells.
 - The farthest logic cell lies 31.9 um (Manhattan) from the centre of the nearest group, and the farthest control register 23.9 um from the nearest control group, in the placement of release 1.2. In the 1.6 GHz grade's placement they are 32.0 and 21.0 um. The placement script fails above 35 um and 30 um.
@@ -577,12 +577,29 @@ Spare cells of the grade
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
 A late change to this grade must close at 625 ps through spares, so we tried one of the size of the error stop before relying on it.
-The trial builds the grade's flow on RTL freeze 1.1 (release 1.2's RTL) as the base, patches the error stop into its spares as release 1.3 did, routes it metal-only and judges it at 625 and 1,250 ps (run 20).
-The patch keeps release 1.3's decode, register and responses, 53 gates and 2 flip-flops in all, and joins the pipes where this base's gates allow.
+The trial builds the grade's flow on RTL freeze 1.1 (release 1.2's RTL) as the base, patches the error stop into its spares as release 1.3 did, routes it metal-only and judges it at 625 and 1,250 ps with the sign-off command's timing and frozen checks, the equivalence check against RTL freeze 1.3 and the error stop testbench on the routed netlist (run 21).
+The patch keeps release 1.3's decode, register and responses. Its pipe stop is written for this base's gates and keeps each pipe's own terms: pipe p stops on its own four error bits and its own ``ERROR_STOP`` bit only.
+A metal-only change runs no threshold swap, sizing or hold repair on the base's cells, so it cannot win time back the way the flow does. The frozen check holds every base cell as placed.
 
-The change puts the core errors, launched on ``clk``, into the idle status that the control write decode reads on ``ctl_clk``, so they have one 625 ps period.
-Behind the idle status the decode takes about 360 ps at SS to the write error and state registers, and the error flip-flop's clock-to-output about 110 ps, which leaves about 130 ps for the patch's gates and the wire from the error flip-flops to the decode, 20 to 45 um.
-With the spares of release 2.0 (LVT, ``xp33`` and ``xp5`` drive), each gate on such a wire costs 40 to 100 ps, and three are needed, so the best patch missed by 60.6 ps (the first, with release 1.3's pipe stop, by 154.8 ps).
+The change puts the core errors, launched on ``clk``, into the idle status that the control write decode reads on ``ctl_clk``, so they have one 625 ps period less uncertainty, setup and about 20 ps of clock skew between the two trees, about 560 ps.
+Behind the idle status the decode takes about 360 ps at SS to the write error and state registers, and the error flip-flop's clock-to-output about 115 ps, which leaves about 85 ps for the patch's gates and the wire from the error flip-flops to the decode, 20 to 45 um.
+Three gates are needed on that path (the OR of the error bits, the wake term and the new idle status), so the best patch missed by 60.6 ps with the spares of release 2.0 (the first patch, with release 1.3's pipe stop, by 154.8 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate on the worst path, SS
+     - release 2.0's spares
+     - this grade's spares
+   * - OR of two error bits, 25 to 45 um of wire
+     - ``NAND2xp5`` LVT, 99.8 ps
+     - ``NAND2x1`` SLVT, 37.3 ps
+   * - wake term
+     - ``OAI21xp5`` LVT, 86.7 ps
+     - ``OAI21x1`` SLVT, 21.8 ps
+   * - new idle status
+     - ``AOI21xp5`` LVT, 44.9 ps
+     - ``AOI21x1`` SLVT, 17.4 ps
 
 Every logic spare of this grade is therefore a SLVT cell of x1 drive or more:
 
@@ -605,13 +622,18 @@ Every logic spare of this grade is therefore a SLVT cell of x1 drive or more:
      - ``SDFHx1`` LVT, ``HB1xp67`` RVT, ``TIELOx1`` and ``TIEHIx1`` LVT
      - the same
 
-- The groups keep their number, grid and places, 1,092 cells with 60 flip-flops. Their area grows from 85 to 109 um2.
-- The 762 SLVT spares add 0.6% to the SLVT share, whose limit is 28%.
-- A tied-off SLVT gate leaks more than an LVT one, so the spares' leakage grows. The release figures give it.
+- The groups keep their number, grid and places, 1,092 cells with 60 flip-flops. Their area grows from 84.9 to 109.4 um2 (a clk group from 1.52 to 1.97 um2 and a control group from 2.01 to 2.48 um2, by the masters' sizes).
+- The 762 SLVT spares add about 0.6% to the SLVT share, against the limit of 28%. ``make check-vt`` counts them with every other cell.
+- A tied-off SLVT gate leaks more than an LVT one. At the swap's rate of about 7 nW a cell at TT the spares add about 0.01 mW, and the release figures measure it.
+- The ties keep about ten gate inputs each. The x1 inputs load them more, within the capacitance limits that sign-off's ``electrical`` check judges.
+- The only hold element of a group is its ``HB1xp67``, since the buffer is now a fast SLVT ``BUFx4``. A hold repair that needs more than one delay cell takes them from two groups. The trial needed none, and held +6.3 ps at FF through the patch.
 - The plan is the grade's (``::grade_spare_gates`` and ``::grade_control_gates`` in its settings), and the 1.4 GHz grade and the derivative keep theirs.
 
-With this plan the same patch met 625 ps with +3.1 ps at SS and +6.3 ps of hold at FF (run 20).
-A change of this size through spares costs this grade no new cell, but a change whose gates lie farther from their logic than the error stop's may still miss.
+With this plan the same patch met 625 ps, with +3.1 ps of setup at SS and +6.3 ps of hold at FF through the patch (run 21).
+What this plan promises is that a change of the error stop's size, whose gates stand within about 45 um of their logic, closes at 625 ps on a path that leaves the patch about 85 ps.
+A change on a path with less slack in the base, or with spares farther from its logic, may still miss. Each SLVT x1 gate costs 17 to 37 ps at SS with up to 45 um of wire, and the groups' reach bound of 35 um allows up to about 70 um of detour.
+The plan takes effect with release 2.1. A chip that holds release 2.0 (db86588) keeps LVT spares, through which the same change misses by 60.6 ps.
+The trial patched a base of RTL freeze 1.1. A trial on release 2.1's own database was not run.
 
 What stays and what changes
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -842,4 +864,4 @@ The outline that 63% starting utilization gives at that commit is a die of 194.0
 Release 1.1 is frozen at commit 153707a: the clock gating change of the power section (4b360e7) and the reset synchronizers' bypass built from kit cells, at 62.9% of the same core.
 From here on an RTL change needs a reason from a report, a review finding or a failing test, written in its commit and in the runs record.
 RTL freeze 1.3 (11012dd) adds the error stop.
-RTL freeze 3.0 (6e4c75c) adds the derivative's top ``rtl/cisticola_attn_p1.sv`` and changes no other file, so the two-pipe macro's RTL is still that of freeze 1.3. The 1.6 GHz grade rebuilt from the flow of the derivative's commits gives release 2.0's routed DEF exactly (run 17).
+RTL freeze 3.0 (6e4c75c) adds the derivative's top ``rtl/cisticola_attn_p1.sv`` and changes no other file, so the two-pipe macro's RTL is still that of freeze 1.3. The 1.6 GHz grade rebuilt from the flow of the derivative's commits gives release 2.0's routed DEF exactly (run 17), and so does the flow up to the spare plan of release 2.1.
