@@ -143,6 +143,8 @@ The array check assumed the following:
 - The models' delay arcs carry the 5% sign-off derate, with 21 ps of setup and 8 ps of hold uncertainty.
 - Top inputs are driven by ``BUFx4_ASAP7_75t_R``, and top outputs carry 4 fF (bus) and 10 fF (the rest).
 
+Flat timing of release 1.3's four instances, from the routed netlist with each instance's own SPEF and the same assumptions (``make check-flat-array``, run 19), met setup and hold at SS and FF: between instances +203.41 ps of setup at SS and +66.55 ps of hold at FF, within 0.65 ps of the model check, and inside an instance +7.65 ps of setup at SS and +6.02 ps of hold at FF. Setup inside an instance reads 10.2 ps less than the block's sign-off (+17.8 ps). In releases 2.0 and 3.0 the same kind of gap comes from the views' SPEF, which carries about 8% more capacitance than the sign-off command's own extraction (run 19), and release 1.3's gap was not traced path by path. A chip that times the array from the views sees the smaller margins.
+
 A chip that times the models must do the same in two respects.
 The models' delay arcs carry no derate, while their setup and hold arcs already hold the block's own, so the top derates the delay arcs by 5%.
 Its clocks must be propagated, because with ideal clocks OpenSTA takes each model's insertion delay off its arcs and the margins between instances read optimistic.
