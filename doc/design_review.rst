@@ -395,7 +395,7 @@ Run 21 is the trial, and run 22 the release of the grade with the new plan.
    * - S5
      - medium
      - With a fast SLVT ``BUFx4`` in place of the LVT ``BUFx2``, a group holds one hold element, its ``HB1xp67``, and a short path through fast spares may need more.
-     - Stated: a hold repair of more than one delay cell takes them from two groups. The trial's patch held +6.3 ps at FF with none.
+     - Stated: a hold repair of more than one delay cell takes them from two groups. The trial's patch cells held at least 39.9 ps at FF with none.
      - run 21, sign-off ``slack`` at FF
    * - S6
      - medium

@@ -583,7 +583,7 @@ A metal-only change runs no threshold swap, sizing or hold repair on the base's 
 
 The change puts the core errors, launched on ``clk``, into the idle status that the control write decode reads on ``ctl_clk``, so they have one 625 ps period less uncertainty, setup and about 20 ps of clock skew between the two trees, about 560 ps.
 Behind the idle status the decode takes about 360 ps at SS to the write error and state registers, and the error flip-flop's clock-to-output about 115 ps, which leaves about 85 ps for the patch's gates and the wire from the error flip-flops to the decode, 20 to 45 um.
-Three gates are needed on that path (the OR of the error bits, the wake term and the new idle status), so the best patch missed by 60.6 ps with the spares of release 2.0 (the first patch, with release 1.3's pipe stop, by 154.8 ps):
+Three gates are needed on that path (the OR of the error bits, the wake term and the new idle status), so the best patch missed by 60.6 ps with the spares of release 2.0, in OpenSTA on the flow's parasitics (the first patch, with release 1.3's pipe stop, by 154.8 ps), and by 43.2 ps at sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -626,13 +626,13 @@ Every logic spare of this grade is therefore a SLVT cell of x1 drive or more:
 - The 762 SLVT spares add about 0.6% to the SLVT share, against the limit of 28%. ``make check-vt`` counts them with every other cell.
 - A tied-off SLVT gate leaks more than an LVT one. At the swap's rate of about 7 nW a cell at TT the spares add about 0.01 mW, and the release figures measure it.
 - The ties keep about ten gate inputs each. The x1 inputs load them more, within the capacitance limits that sign-off's ``electrical`` check judges.
-- The only hold element of a group is its ``HB1xp67``, since the buffer is now a fast SLVT ``BUFx4``. A hold repair that needs more than one delay cell takes them from two groups. The trial needed none, and held +6.3 ps at FF through the patch.
+- The only hold element of a group is its ``HB1xp67``, since the buffer is now a fast SLVT ``BUFx4``. A hold repair that needs more than one delay cell takes them from two groups. The trial needed none, and its cells held at least 39.9 ps at FF.
 - The plan is the grade's (``::grade_spare_gates`` and ``::grade_control_gates`` in its settings), and the 1.4 GHz grade and the derivative keep theirs.
 
-With this plan the same patch met 625 ps, with +3.1 ps of setup at SS and +6.3 ps of hold at FF through the patch (run 21).
+With this plan the same patch met 625 ps metal-only: the sign-off command's timing checks gave +8.9 ps of setup at SS and +4.0 ps of hold at FF in both modes, against -43.2 ps of setup with release 2.0's spares, and the worst path through the patch had +2.4 ps in OpenSTA on the flow's own parasitics (run 21).
 What this plan promises is that a change of the error stop's size, whose gates stand within about 45 um of their logic, closes at 625 ps on a path that leaves the patch about 85 ps.
 A change on a path with less slack in the base, or with spares farther from its logic, may still miss. Each SLVT x1 gate costs 17 to 37 ps at SS with up to 45 um of wire, and the groups' reach bound of 35 um allows up to about 70 um of detour.
-The plan takes effect with release 2.1. A chip that holds release 2.0 (db86588) keeps LVT spares, through which the same change misses by 60.6 ps.
+The plan takes effect with release 2.1. A chip that holds release 2.0 (db86588) keeps LVT spares, through which the same change misses by 43.2 ps at sign-off.
 The trial patched a base of RTL freeze 1.1. A trial on release 2.1's own database was not run.
 
 What stays and what changes
