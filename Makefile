@@ -31,8 +31,6 @@ export FLOW_DIR = flow
 # Release 1.3, the 1.4 GHz grade, is a metal-only ECO of release 1.2. With
 # ECO_BASE empty, as for the 1.6 GHz grade, the whole flow runs from the RTL.
 RELEASE_1_2 = 6ae82b85d12e9aa00c68455f5bd1f2031ce8d11b
-ECO_PATCH = flow/error_stop_patch.txt
-ECO_MAP = flow/error_stop_map.tsv
 
 # SPARE PLAN TRIAL
 # The trial patches the error stop in the same way into the 1.6 GHz grade's own
@@ -45,6 +43,11 @@ ECO_PATCH = flow/error_stop_patch_1g6.txt
 ECO_MAP = flow/error_stop_map_1g6.tsv
 endif
 ECO_BASE ?= $(if $(GRADE_FILE),,$(RELEASE_1_2))
+
+# A grade without an ECO has no map, so the spare check and the bad inputs
+# treat every spare as unused.
+ECO_PATCH ?= $(if $(ECO_BASE),flow/error_stop_patch.txt)
+ECO_MAP ?= $(if $(ECO_BASE),flow/error_stop_map.tsv)
 
 # The trial is judged by the sign-off command's timing and frozen checks, the
 # ECO netlist proved equal to RTL freeze 1.3, the error stop bench on that
