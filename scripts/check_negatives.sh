@@ -105,7 +105,7 @@ expect floorplan_bias 'FAIL  \S+bias_table\S* orientation (R180 \(R0\)|MY \(MX\)
 # SPARE CELLS
 derive spares env FAULT_SOURCE="$build/3_place.odb" FAULT_DB="$out/untied_spare.odb" \
   $pnr -no_splash -no_init -exit $cases/untie_spare.tcl
-expect spares 'SPARE fault: spare_\S+/A is not tied' 'SPARE fault: spare_\S+ has master NAND2x1_ASAP7_75t_L' -- \
+expect spares 'SPARE fault: spare_\S+/A is not tied' 'SPARE fault: spare_\S+ has master NAND2(x1|xp5)_ASAP7_75t_S?L' -- \
   env CHECK_DB="$out/untied_spare.odb" CHECK_SPARES="$(cat "$build/reports/3_place_spares.rpt")" \
   $pnr -no_splash -no_init -exit scripts/check_spares.tcl
 expect spare_reach 'SPARES reach: logic cells [0-9.]+ um' 'spare reach over 10.0 um or 30.0 um' -- \
