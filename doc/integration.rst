@@ -352,10 +352,11 @@ None of the interface figures above rests on the SRAM view.
 The 1.6 GHz grade
 -----------------
 
-Release 2.0 is the same macro at 1.6 GHz: ``clk`` at 625 ps and ``ctl_clk`` at 1,250 ps.
+Release 2.1 is the same macro at 1.6 GHz: ``clk`` at 625 ps and ``ctl_clk`` at 1,250 ps.
 Its outline, pins, pin order and supply straps are release 1.3's, so the array is placed as above, and its views stand in ``build/cisticola_attn_1g6/views`` under the same names.
+Release 2.1 differs from release 2.0 only in its spare cells, whose logic gates are SLVT of x1 drive or more. The layout was built again around them, and its clock arrives about 18 ps later at SS than release 2.0's, so a chip must take the figures of the release it holds.
 An array holds four instances of one grade, since the array check ran on one grade's views.
-The figures below come from the release run of release 2.0 (run 16).
+The figures below come from the release run of release 2.1 (run 22).
 
 .. list-table::
    :header-rows: 1
@@ -366,26 +367,28 @@ The figures below come from the release run of release 2.0 (run 16).
      - latest sink (ps)
      - skew over all sinks (ps)
    * - SS
-     - 243.9
-     - 254.7
-     - 290.7
-     - 30.9
+     - 261.7
+     - 273.8
+     - 308.7
+     - 27.7
    * - TT
-     - 187.4
-     - 192.2
-     - 218.2
-     - 23.9
+     - 198.4
+     - 206.1
+     - 229.2
+     - 23.5
    * - FF
-     - 157.1
-     - 156.6
-     - 180.8
-     - 21.9
+     - 164.5
+     - 167.4
+     - 188.2
+     - 23.3
 
 - The port budgets are 250 ps for the buses and 785 ps for AXI4-Lite, against the 625 ps and 1,250 ps clocks.
-- Between instances the array check found +103.1 ps of setup and +176.4 ps of hold at SS, and +361.5 ps of setup and +75.8 ps of hold at FF, with the assumptions above. The chip tree must therefore deliver ``clk`` to each instance at most 75.8 ps later and at most 103.1 ps earlier than to its west neighbour.
-- The worst crossings between the clocks inside the block have +35.7 ps (``ctl_clk`` to ``clk``) and +48.0 ps (``clk`` to ``ctl_clk``) of setup at SS.
-- Sign-off measured a static drop of 1.55% on ``VDD`` and 1.32% on ``VSS`` inside the block at 136.7 mW, so the chip's own drop must stay within 0.45% on ``VDD`` and 0.68% on ``VSS``.
-- Hold inside the block is +3.1 ps at FF, timed alone. A chip that times the array flat must check hold at FF there too, since flat timing of the top was not run.
+- Between instances the array check found +127.34 ps of setup and +170.55 ps of hold at SS, and +366.85 ps of setup and +76.58 ps of hold at FF, with the assumptions above. Flat timing of four instances from the routed netlist and each instance's SPEF (``make check-flat-array``) found +128.13 ps of setup at SS and +76.58 ps of hold at FF between instances, within 0.8 ps of the models.
+- The chip tree must therefore deliver ``clk`` to each instance at most 76.5 ps later and at most 127.3 ps earlier than to its west neighbour.
+- The worst crossings between the clocks inside the block have +29.43 ps (``ctl_clk`` to ``clk``) and +80.25 ps (``clk`` to ``ctl_clk``) of setup at SS, and +16.78 ps (``ctl_clk`` to ``clk``) and +31.16 ps (``clk`` to ``ctl_clk``) of hold at FF. The chip tree must therefore deliver ``ctl_clk`` to each instance at most 29.4 ps later and at most 16.7 ps earlier than ``clk`` to the same instance.
+- Sign-off measured a static drop of 1.49% on ``VDD`` and 1.48% on ``VSS`` inside the block at 136.6 mW, so the chip's own drop must stay within 0.51% on ``VDD`` and 0.52% on ``VSS``.
+- Hold inside the block is +3.3 ps at FF, timed alone. Timed flat, the worst hold inside an instance is +6.09 ps at FF, at an SRAM data input (an estimate), and the worst setup inside an instance +12.16 ps at SS, 3.5 ps under the block's sign-off because the views' SPEF carries more capacitance than the sign-off command's extraction (run 19).
+- For release 2.0 (run 16) the bounds were 75.7 and 103.1 ps for ``clk``, the smaller of its model check and its flat timing (run 19).
 
 The one-pipe derivative
 -----------------------

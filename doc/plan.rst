@@ -624,7 +624,7 @@ Every logic spare of this grade is therefore a SLVT cell of x1 drive or more:
 
 - The groups keep their number, grid and places, 1,092 cells with 60 flip-flops. Their area grows from 84.9 to 109.4 um2 (a clk group from 1.52 to 1.97 um2 and a control group from 2.01 to 2.48 um2, by the masters' sizes).
 - The 762 SLVT spares add about 0.6% to the SLVT share, against the limit of 28%. ``make check-vt`` counts them with every other cell.
-- A tied-off SLVT gate leaks more than an LVT one. At the swap's rate of about 7 nW a cell at TT the spares add about 0.01 mW, and the release figures measure it.
+- A tied-off SLVT gate leaks more than an LVT one. At the swap's rate of about 7 nW a cell at TT the spares add about 0.01 mW. The release figures of release 2.1 give all spare cells 0.13 mW at TT, against 0.14 mW in release 2.0, most of it the clock pins of their flip-flops (run 22).
 - The ties keep about ten gate inputs each. The x1 inputs load them more, within the capacitance limits that sign-off's ``electrical`` check judges.
 - The only hold element of a group is its ``HB1xp67``, since the buffer is now a fast SLVT ``BUFx4``. A hold repair that needs more than one delay cell takes them from two groups. The trial needed none, and its cells held at least 39.9 ps at FF.
 - The plan is the grade's (``::grade_spare_gates`` and ``::grade_control_gates`` in its settings), and the 1.4 GHz grade and the derivative keep theirs.

@@ -1,6 +1,62 @@
 Releases
 ========
 
+Release 2.1
+-----------
+
+Release 2.1 is the 1.6 GHz grade of ``cisticola_attn`` with a new spare plan: every logic spare is a SLVT cell of x1 drive or more (plan, section Speed grade, Spare cells of the grade).
+It has release 2.0's function, RTL, outline, pins and pin order, so the chip takes it in place of release 2.0, and a change of the error stop's size then closes at 625 ps in metal only (run 21).
+Its clock arrivals, array margins and crossing bounds are its own (integration notes, section The 1.6 GHz grade).
+Releases 1.3, 2.0 and 3.0 stay as they are.
+
+Source and sign-off of 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - commit
+     - 76dd29c
+   * - grade
+     - 1.6 GHz, configuration ``signoff/cisticola_attn_1g6.toml``, settings ``grades/cisticola_attn_1g6.tcl`` with the spare plan
+   * - RTL
+     - frozen at 11012dd (RTL freeze 1.3), as releases 1.3 and 2.0
+   * - layout
+     - the whole flow from the RTL, synthesized at 625 ps, with the threshold swap stage and the new spares
+   * - pins
+     - equal to release 1.3's, 1,221 pins in shape, layer, place and order (``make check-pins-release``)
+   * - sign-off run
+     - first run at 05592da: SIGNOFF PASS, 28 checks passed, two own checks fixed and passed on its build; the clean run of 76dd29c, which gave the same routed DEF, is under way (run 22)
+   * - timing
+     - setup +15.6 ps at SS, hold +3.3 ps at FF
+   * - workload power at TT
+     - 136.59 mW, against the goal of at most 154 mW (estimate); leakage 1.96 mW
+   * - SLVT share
+     - 2.2% of 119,445 cells, 1,274 in the clock tree and 762 spares
+   * - hold cells
+     - 2,401, within the plan's budget of 3,000
+   * - metal-only change of the error stop's size
+     - met at 625 ps in the spare plan trial, +8.9 ps of setup and +4.0 ps of hold at sign-off (run 21)
+   * - views
+     - ``build/cisticola_attn_1g6/views`` of that run
+
+Views of 2.1
+~~~~~~~~~~~~
+
+Each view is listed with its size and SHA-256.
+
+The table of views comes with the clean release run.
+
+Known limits of 2.1
+~~~~~~~~~~~~~~~~~~~
+
+The limits of release 2.0 hold, the spares aside. In addition:
+
+- The trial patched a base of RTL freeze 1.1, and a trial on release 2.1's own database was not run. A change on a path with less slack than the error stop's, or with spares farther from its logic, may still miss.
+- Hold at FF is +3.3 ps in the block alone.
+
 Release 3.0
 -----------
 

@@ -199,6 +199,26 @@ The sign-off figures name other areas: ``cell_area_um2`` is the standard cells a
      - 0
      - 19,607, 68%
      - :doc:`18_release_3_0`
+   * - 21
+     - RTL 1.1 (6ae82b8) on the 1.6 GHz grade's flow, then the error stop patched in spares, 3e17706 (A) and 791c590 (B2)
+     - GDS, sign-off timing and frozen checks: A fails ``slack``, B2 passes
+     - A -70.2, B2 +1.6 (sign-off -43.2 and +8.9)
+     - A -4,250, B2 0
+     - A +3.8, B2 +6.3 (sign-off +1.5 and +4.0)
+     - see below
+     - 0
+     - 38,554 and 38,556, 69%
+     - :doc:`21_spare_plan_trial`
+   * - 22
+     - RTL 11012dd, 1.6 GHz grade with SLVT x1 spares, clean rebuild (``make GRADE=cisticola_attn_1g6 release``)
+     - GDS, SIGNOFF PASS, own checks pass
+     - +12.2 (sign-off +15.6)
+     - 0
+     - +6.1 (sign-off +3.3)
+     - see below
+     - 0
+     - 38,508, 69%
+     - :doc:`22_release_2_1`
 
 Run 9 rebuilt the held-row survivor of the mutant check and made no layout, so it has no row in this table.
 Its record is "Run 9: the held-row mutant rebuilt".
@@ -206,3 +226,6 @@ Run 13 made the CI equivalence step pass on the ECO netlist and made no new layo
 Run 14 timed release 1.3's layout at 1.6 GHz and tried the threshold swap on it without writing a layout; its record is "Run 14: release 1.3's layout at 1.6 GHz".
 Runs 15 and 16 are of the 1.6 GHz grade, whose slack is at 625 ps.
 Run 17 and later runs of the derivative have seven SRAMs (9,983 um2 of macros) in a core of 28,695 um2.
+Run 19 timed the views of releases 1.3, 2.0 and 3.0 flat and made no layout; its record is "Run 19: flat timing of the abutted row".
+Run 20 signed off the derivative against its new die-area goal with the layout of release 3.0, byte for byte, so it has no row either.
+Runs 21 and 22 are of the 1.6 GHz grade. The routed ECO stage's incremental global route reported 28 (run 21) and 32 (run 22) tracks of overflow left in the routes kept in memory, and detailed routing ended with no violation.
