@@ -28,7 +28,7 @@ Source and sign-off of 2.1
    * - pins
      - equal to release 1.3's, 1,221 pins in shape, layer, place and order (``make check-pins-release``)
    * - sign-off run
-     - first run at 05592da: SIGNOFF PASS, 28 checks passed, two own checks fixed and passed on its build; the clean run of 76dd29c, which gave the same routed DEF, is under way (run 22)
+     - ``make GRADE=cisticola_attn_1g6 release`` in a clean checkout of 76dd29c: SIGNOFF PASS, 28 checks passed, and every own check passed (run 22)
    * - timing
      - setup +15.6 ps at SS, hold +3.3 ps at FF
    * - workload power at TT
@@ -47,7 +47,7 @@ Views of 2.1
 
 Each view is listed with its size and SHA-256.
 
-The table of views comes with the clean release run.
+.. include:: ../runs/release_views_2_1.rst
 
 Known limits of 2.1
 ~~~~~~~~~~~~~~~~~~~

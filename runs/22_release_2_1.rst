@@ -1,15 +1,15 @@
 Run 22: release 2.1, the 1.6 GHz grade with SLVT spares
 ========================================================
 
-``make GRADE=cisticola_attn_1g6 release`` runs in a clean checkout of 76dd29c beside the lock, with an empty build folder and an empty home, at 4 threads and sign-off at ``-j 4``. At the time of this record it has built the routed DEF of the first run below byte for byte and is in its sign-off run, so the figures below are the first run's.
-The release run synthesizes the RTL of freeze 1.3 (11012dd) at 625 ps, builds the whole flow to GDS and views with the grade's new spare plan, runs the sign-off command with ``--record``, and then every own check, the flat array check and the gate-level error stop bench among them.
+``make GRADE=cisticola_attn_1g6 release`` ran in a clean checkout of 76dd29c beside the lock, with an empty build folder and an empty home, at 4 threads and sign-off at ``-j 4``, in 127 minutes with CI sharing the machine for its first 27, and ended with exit status 0.
+It synthesized the RTL of freeze 1.3 (11012dd) at 625 ps, built the whole flow to GDS and views with the grade's new spare plan, ran the sign-off command with ``--record``, and then every own check, the flat array check and the gate-level error stop bench among them.
 
 A first run, at 05592da, gave the same routed DEF (MD5 85843c750264eeb16920ca9461c056d5) and SIGNOFF PASS, but two own checks did not hold:
 
 - The Makefile gave every grade release 1.3's ECO map by default, so the 1.6 GHz grade's spare check skipped the map's 55 spares, and the bad input of the gate-level stop bench could not be derived. From fba83c9 only the ECO grade has a map.
 - The bad input of the spare check resized a ``NAND2xp5`` spare, which the new plan no longer holds. From 76dd29c it takes the other of the ``xp5`` and ``x1`` drives in the plan's threshold.
 
-With both fixes the bad inputs passed on that build (38 cases, 0 that did not fail), and the run is being made again from an empty folder at 76dd29c. Every other own check of the first run passed, ``make formal`` aside, which was stopped as said below.
+With both fixes the bad inputs passed on that build (38 cases, 0 that did not fail), and the run was then made again from an empty folder at 76dd29c.
 The first run was also stopped during ``make formal`` by a command meant for another job.
 
 Sign-off
@@ -84,7 +84,7 @@ Own checks
      - +12.16 and +6.09
      - +10.22 and +5.98 (run 19)
    * - flat timing, time and peak memory at 4 threads
-     - 267 s and 6.4 GB (SS), 275 s and 6.5 GB (FF)
+     - 282 s and 6.3 GB (SS), 328 s and 6.5 GB (FF)
      - 382 s and 5.9 GB, 371 s and 6.1 GB (run 19, shared machine)
 
 The clock tree came out about 18 ps later at SS than release 2.0's, so the chip takes the arrivals of the release it holds (integration notes, The 1.6 GHz grade).
@@ -93,7 +93,7 @@ The release record (``runs/release_figures_2_1.rst``, written by ``make release-
 Views
 -----
 
-The table of views comes with the clean release run.
+.. include:: release_views_2_1.rst
 
 Not checked or open
 -------------------
