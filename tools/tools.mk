@@ -67,7 +67,8 @@ equiv: $(NETLIST) $(EQ_NETLIST)
 	cd $(EQ_DIR) && /usr/bin/time -f 'wall %e s, peak %M kB' $(EQUIV) --config job.yaml 2>&1 | tee $(EQ_DIR)/equiv.log
 
 # SIMULATION
-SIM_DIR ?= build/sim
+# Each grade simulates in its own build folder, so that grades can run side by side in one checkout.
+SIM_DIR ?= $(or $(BUILD),build)/sim
 CELL_MODELS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_,SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v INVBUF_RVT_TT_201020.v)
 BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
@@ -91,7 +92,7 @@ bench:
 
 # The bench defines pick the design's top in the four-state bench too.
 xcheck:
-	FOUR_STATE_SIM="$(FOUR_STATE_SIM) $(BENCH_DEFINES)" RTL_FILES="$(RTL_FILES)" bash tests/xcheck.sh
+	XCHECK_DIR=$(SIM_DIR)/xcheck FOUR_STATE_SIM="$(FOUR_STATE_SIM) $(BENCH_DEFINES)" RTL_FILES="$(RTL_FILES)" bash tests/xcheck.sh
 
 # GATE CHECKS
 # The testbench with the clock gate checks bound in: clean over every plusargs
