@@ -7,8 +7,8 @@ The token bus enters the west instance and the result bus leaves the east instan
 Once software has given every pipe its own head number, the four instances cover heads 0 to 7.
 The one-pipe derivative ``cisticola_attn_p1`` is placed eight in a row instead, one head each (section The one-pipe derivative).
 
-Every figure in these notes comes from the release build of release 1.0, its sign-off run and the view logs and own checks run on it; the release notes (Release 1.0, section Source and sign-off) give its commit.
-The routed DEF of that build has the MD5 checksum be2143bb050b49dfa78e3cec6911aca7.
+The figures of the 1.4 GHz grade in these notes are those of release 1.3, as run 23 rebuilt and signed it off at 2b08635 (the same routed DEF, netlist, SPEF and models as the release), from its sign-off run, view logs and own checks, unless a paragraph names another run.
+The routed DEF has the MD5 checksum de8e928328b1bf9a58fd483b6a842676. The outline, pins and supply straps are those of every release since 1.0.
 A figure that rests on the typical-only SRAM timing view is marked as an estimate.
 
 Placing the array
@@ -98,10 +98,10 @@ The straps stop short of the north and south edges, and the pitch of the array i
 Every strap must be fed from above.
 
 The static drop limit is 2% per rail for the whole path from the bump to the cell.
-Sign-off measured 1.30% on ``VDD`` and 1.27% on ``VSS`` inside the block, with every M9 strap held ideal over its full length.
-The chip's own drop, from the bumps to any point of any strap, must therefore stay within 0.69% on ``VDD`` and 0.72% on ``VSS``.
+Sign-off measured 1.25% on ``VDD`` and 1.35% on ``VSS`` inside the block, with every M9 strap held ideal over its full length (run 23).
+The chip's own drop, from the bumps to any point of any strap, must therefore stay within 0.75% on ``VDD`` and 0.65% on ``VSS``.
 Note that this share includes the drop along the straps between the chip's feed points, which the block's figure leaves out.
-Both figures take the specification's 1.5 mW per SRAM and the 150.5 mW of the sustained workload at TT.
+Both figures take the specification's 1.5 mW per SRAM and the 120.2 mW of the sustained workload at TT. Release 1.0, at 150.5 mW, measured 1.30% and 1.27%.
 
 Clocks
 ------
@@ -119,22 +119,22 @@ The mean arrivals are written beside each timing model (``.arrival``).
      - latest sink (ps)
      - skew over all sinks (ps)
    * - SS
-     - 247.8
-     - 255.2
-     - 295.7
-     - 42.7
+     - 251.4
+     - 272.8
+     - 310.8
+     - 46.4
    * - TT
-     - 190.2
-     - 192.0
-     - 220.7
-     - 28.2
+     - 192.8
+     - 204.6
+     - 227.4
+     - 30.1
    * - FF
-     - 159.5
-     - 155.9
-     - 182.6
-     - 21.6
+     - 161.4
+     - 165.6
+     - 186.1
+     - 24.3
 
-The skew at SS is 42.7 ps, within the 60 ps target, and the clock tree check passes at every corner in both modes.
+The skew at SS is 46.4 ps, within the 60 ps target, and the clock tree check passes at every corner in both modes (run 23). Release 1.0's figures were 247.8 and 255.2 ps of mean arrival and 42.7 ps of skew at SS.
 
 The array check assumed the following:
 
@@ -143,7 +143,7 @@ The array check assumed the following:
 - The models' delay arcs carry the 5% sign-off derate, with 21 ps of setup and 8 ps of hold uncertainty.
 - Top inputs are driven by ``BUFx4_ASAP7_75t_R``, and top outputs carry 4 fF (bus) and 10 fF (the rest).
 
-Flat timing of release 1.3's four instances, from the routed netlist with each instance's own SPEF and the same assumptions (``make check-flat-array``, run 19), met setup and hold at SS and FF: between instances +203.41 ps of setup at SS and +66.55 ps of hold at FF, within 0.65 ps of the model check, and inside an instance +7.65 ps of setup at SS and +6.02 ps of hold at FF. Setup inside an instance reads 10.2 ps less than the block's sign-off (+17.8 ps). In releases 2.0 and 3.0 the same kind of gap comes from the views' SPEF, which carries about 8% more capacitance than the sign-off command's own extraction (run 19), and release 1.3's gap was not traced path by path. A chip that times the array from the views sees the smaller margins.
+Flat timing of release 1.3's four instances, from the routed netlist with each instance's own SPEF and the same assumptions (``make check-flat-array``, run 19), met setup and hold at SS and FF: between instances +203.41 ps of setup at SS and +66.55 ps of hold at FF, within 0.65 ps of the model check, and inside an instance +7.65 ps of setup at SS and +6.02 ps of hold at FF. Setup inside an instance reads 10.2 ps less than the block's sign-off (+17.8 ps). The views' SPEF, which carries about 8% more capacitance than the sign-off command's own extraction, accounts for the whole gap: on the same worst path, with the same netlist and constraints in one OpenSTA session, it gives +7.65 ps, and the sign-off command's SPEF +17.79 ps (run 23). Releases 2.0 and 3.0 show the same kind of gap for the same reason (run 19). A chip that times the array from the views sees the smaller margins.
 
 A chip that times the models must do the same in two respects.
 The models' delay arcs carry no derate, while their setup and hold arcs already hold the block's own, so the top derates the delay arcs by 5%.
@@ -152,7 +152,7 @@ Its clocks must be propagated, because with ideal clocks OpenSTA takes each mode
 The chip tree must therefore deliver:
 
 - ``clk`` to each instance at most 66.5 ps later and at most 202.8 ps earlier than to its west neighbour. These are the hold slack at FF and the setup slack at SS between instances of release 1.3, after uncertainty, the smaller of the model check (run 12) and flat timing (run 19).
-- ``ctl_clk`` to each instance at most 14.0 ps later and at most 16.6 ps earlier than ``clk`` to the same instance. These are the worst crossing slacks in release 1.3's block (table below): a later ``ctl_clk`` eats the setup slack from ``ctl_clk`` to ``clk`` at SS, and an earlier one the hold slack from ``ctl_clk`` to ``clk`` at FF.
+- ``ctl_clk`` to each instance at most 14.0 ps later and at most 16.6 ps earlier than ``clk`` to the same instance. This is the figure that the chip's clock tree must meet between the two clocks at each instance, not a typical margin: it is the whole slack of release 1.3's worst crossings (table below), set by the error stop's crossings through spare cells, and the block holds nothing beyond it. A ``ctl_clk`` later than 14.0 ps fails setup from ``ctl_clk`` to ``clk`` at SS, and one earlier than 16.6 ps fails hold from ``ctl_clk`` to ``clk`` at FF.
 - The feeder's launching registers, the result sink's capturing registers and the AXI4-Lite fabric's registers clocked at the block's mean arrival, that is later than the block's clock pins by the mean arrival above.
 
 .. list-table::
@@ -243,8 +243,8 @@ Scan
 ----
 
 Each instance has 16 chains from ``scan_in[i]`` to ``scan_out[i]`` on the north edge.
-Chains 0 to 14 hold the ``clk`` flip-flops, 1,445 or 1,446 each, and chain 15 holds the 395 ``ctl_clk`` flip-flops.
-The scan flip-flop has only an inverted output, so chains 0, 2, 4, 6, 8, 10, 12 and 15 invert from input to output and the others do not.
+Chains 0 to 14 hold the ``clk`` flip-flops, 1,449 or 1,450 each, and chain 15 holds the 407 ``ctl_clk`` flip-flops, spare flip-flops included.
+The scan flip-flop has only an inverted output, and repair put inverters on some chains, so in release 1.3 chains 0 and 15 invert from input to output and the others do not (traced from the routed netlist by ``scripts/scan_flush.py``, run 23).
 The chip may join the chains of the four instances as it likes.
 
 In shift mode both clocks run at 100 MHz from one source, ``scan_mode`` and ``scan_en`` are 1, and both resets are held at 1.
@@ -286,23 +286,25 @@ Checks and results
    :header-rows: 1
 
    * - check
-     - result on the release build
+     - result on the rebuild of release 1.3 (run 23)
    * - sign-off command, every check
-     - SIGNOFF PASS, 28 checks passed
+     - SIGNOFF PASS, 29 checks passed, ``frozen`` against release 1.2 included
    * - bus pin pairs on the LEF abstract (``make check-abstract``)
      - 537 pairs level and on one layer, every pin on its edge
    * - models against full timing at SS, TT and FF (``make check-liberty``)
-     - every arc of 1,215 ports within 1.52 ps, against 5 ps
+     - every arc of 1,215 ports within 1.47 ps, against 5 ps
    * - four instances, pitch and pin contact (``make check-array``)
      - pitch equal to the abstract's width, 1,611 east pins joined directly and touching
    * - four instances at SS, setup and hold (``make check-array``)
-     - between instances +248.56 and +165.91 ps, all paths +126.75 and +61.06 ps
+     - between instances +202.82 and +158.38 ps, all paths +112.95 and +56.24 ps
    * - four instances at FF, setup and hold (``make check-array``)
-     - between instances +487.04 and +67.28 ps, all paths +314.59 and +21.35 ps
+     - between instances +441.85 and +66.60 ps, all paths +291.48 and +21.91 ps
+   * - four instances flat at SS and FF (``make check-flat-array``)
+     - between instances +203.41 ps setup at SS and +66.55 ps hold at FF, inside an instance +7.65 and +6.02 ps
    * - scan flush through all 16 chains (``make scan-flush``)
      - 0 wrong bits
    * - own checks on their bad inputs (``make check-negatives``)
-     - 17 of 17 cases fail for their reason
+     - 38 of 38 cases fail for their reason
 
 Not checked
 ~~~~~~~~~~~
@@ -329,24 +331,24 @@ The worst of them, from the view logs:
      - TT
      - FF
    * - into a macro, setup
-     - 235.55
-     - 377.95
-     - 452.03
+     - 242.48
+     - 377.05
+     - 450.27
    * - into a macro, hold
-     - 65.49
-     - 28.20
-     - 6.69
+     - 57.98
+     - 26.24
+     - 6.04
    * - out of a macro, setup
-     - 153.83
-     - 237.12
-     - 282.58
+     - 107.36
+     - 214.86
+     - 272.30
    * - out of a macro, hold
-     - 129.58
-     - 153.15
-     - 162.07
+     - 138.24
+     - 154.65
+     - 161.14
 
 The block's worst setup path at SS does not pass through a macro.
-Its worst hold path at FF ends at an SRAM data input (+6.69 ps), and its worst setup path at FF starts at a macro output (+282.58 ps), so both of these slacks are estimates.
+Its worst hold path between registers at FF ends at an SRAM data input (+6.04 ps), and its worst setup path at FF starts at a macro output (+272.30 ps), so both of these slacks are estimates.
 None of the interface figures above rests on the SRAM view.
 
 The 1.6 GHz grade
@@ -370,7 +372,7 @@ The figures below come from the release run of release 2.1 (run 22).
      - 261.7
      - 273.8
      - 308.7
-     - 27.7
+     - 29.0
    * - TT
      - 198.4
      - 206.1
@@ -388,6 +390,7 @@ The figures below come from the release run of release 2.1 (run 22).
 - The worst crossings between the clocks inside the block have +29.43 ps (``ctl_clk`` to ``clk``) and +80.25 ps (``clk`` to ``ctl_clk``) of setup at SS, and +16.78 ps (``ctl_clk`` to ``clk``) and +31.16 ps (``clk`` to ``ctl_clk``) of hold at FF. The chip tree must therefore deliver ``ctl_clk`` to each instance at most 29.4 ps later and at most 16.7 ps earlier than ``clk`` to the same instance.
 - Sign-off measured a static drop of 1.49% on ``VDD`` and 1.48% on ``VSS`` inside the block at 136.6 mW, so the chip's own drop must stay within 0.51% on ``VDD`` and 0.52% on ``VSS``.
 - Hold inside the block is +3.3 ps at FF, timed alone. Timed flat, the worst hold inside an instance is +6.09 ps at FF, at an SRAM data input (an estimate), and the worst setup inside an instance +12.16 ps at SS, 3.5 ps under the block's sign-off because the views' SPEF carries more capacitance than the sign-off command's extraction (run 19).
+- Chains 0 to 14 hold 1,449 or 1,450 ``clk`` flip-flops and chain 15 the 409 ``ctl_clk`` flip-flops, spare flip-flops included; chains 0, 9 and 15 invert from input to output (run 23).
 - For release 2.0 (run 16) the bounds were 75.7 and 103.1 ps for ``clk``, the smaller of its model check and its flat timing (run 19).
 
 The one-pipe derivative
@@ -476,7 +479,7 @@ Feeder, heads and scan
 - Each instance has one pipe, and software gives instance k the head that the chip assigns it, one of 0 to 7, each exactly once. ``INFO`` [3:0] reads 1, and pipe 1's registers answer SLVERR.
 - The feeder rules of the two-pipe array hold, with the result bus entering instance 0 idle and the sink after instance 7.
 - A pipe's table load takes the same 1,215 ``ctl_clk`` cycles at least, and with one pipe an instance loads one table.
-- Chains 0 to 14 hold 779 or 780 ``clk`` flip-flops and chain 15 the 391 ``ctl_clk`` flip-flops, spare flip-flops included.
+- Chains 0 to 14 hold 779 or 780 ``clk`` flip-flops and chain 15 the 391 ``ctl_clk`` flip-flops, spare flip-flops included. Chains 0, 4, 6, 7, 9, 10, 12, 13 and 15 invert from input to output (run 23).
 
 Views and checks
 ~~~~~~~~~~~~~~~~

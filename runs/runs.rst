@@ -229,3 +229,4 @@ Run 17 and later runs of the derivative have seven SRAMs (9,983 um2 of macros) i
 Run 19 timed the views of releases 1.3, 2.0 and 3.0 flat and made no layout; its record is "Run 19: flat timing of the abutted row".
 Run 20 signed off the derivative against its new die-area goal with the layout of release 3.0, byte for byte, so it has no row either.
 Runs 21 and 22 are of the 1.6 GHz grade. The routed ECO stage's incremental global route reported 28 (run 21) and 32 (run 22) tracks of overflow left in the routes kept in memory, and detailed routing ended with no violation.
+Run 23 signed off all three configurations at one commit of main (2b08635) and rebuilt the layouts of releases 1.3, 2.1 and 3.0 byte for byte, so it has no row either; its record is "Run 23: every macro signed off at one commit of main".
