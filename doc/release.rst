@@ -1,6 +1,8 @@
 Releases
 ========
 
+Each release stays at its own commit. Run 23 signed off all three current macros, releases 1.3, 2.1 and 3.0, at one commit of main (2b08635), with the same routed DEF and views as each release, the GDS aside, whose header holds its date.
+
 Release 2.1
 -----------
 
@@ -41,6 +43,113 @@ Source and sign-off of 2.1
      - met at 625 ps in the spare plan trial, +8.9 ps of setup and +4.0 ps of hold at sign-off (run 21)
    * - views
      - ``build/cisticola_attn_1g6/views`` of that run
+
+A first release run at 05592da built the same layout (the same routed DEF), and two of its own checks failed for faults in the checks themselves: the Makefile gave every grade release 1.3's ECO map, and the bad input of the spare check assumed xp5 spares. fba83c9 and 76dd29c fix them, and the release was run again clean at 76dd29c (run 22).
+
+Targets and results of 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures in this table come from the release run of 76dd29c (release 2.1, run 22) and its own checks, unless a row says otherwise; release 2.0's are in run 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - requirement
+     - measured
+     - status
+   * - clock at SS, 0.63 V, 100 C
+     - 625 ps (``ctl_clk`` 1,250 ps), setup uncertainty 21 ps, 5% OCV
+     - setup slack +15.6 ps over 94,248 endpoints, both modes
+     - met
+   * - hold at FF
+     - hold uncertainty 8 ps
+     - hold slack +3.3 ps
+     - met
+   * - bus port budgets
+     - 250 ps in and out, abutted neighbour
+     - sign-off ``sdc`` and ``slack`` pass, port skew 14.1 ps at SS
+     - met
+   * - AXI4-Lite budgets
+     - 785 ps in and out
+     - sign-off ``sdc`` and ``slack`` pass
+     - met
+   * - clock insertion delay
+     - at most 380 ps
+     - 308.7 ps at SS, 229.2 ps at TT, 188.2 ps at FF (``make check-clock-tree``)
+     - met
+   * - clock skew, all sinks
+     - at most 60 ps
+     - 29.0 ps at SS, 23.5 ps at TT, 23.3 ps at FF, in ``func`` and ``shift``, SRAM clock pins and spare flip-flops included (``make check-clock-tree``; run 22's record gave 27.7 ps at SS, ``clk`` alone, and run 23 corrected it)
+     - met
+   * - SLVT share
+     - at most 28% of cells
+     - 2.2% (2,680 cells), 1,274 of them in the clock tree and 762 spares (``make check-vt``)
+     - met
+   * - outline
+     - release 1.3's, die area at most 56,500 um2
+     - 194.076 x 291.114 um (56,498 um2), 64.0% at the floorplan, 67.8% placed (``make check-floorplan``)
+     - met
+   * - pins
+     - identical to release 1.3's: shapes, layers, places and order
+     - ``PINS EQUAL: 1221 pins`` against the table of release 1.3's abstract (``make check-pins-release``); 537 bus pairs level (``make check-pins``, ``make check-abstract``)
+     - met
+   * - layers
+     - signals M1 to M7, power on M8 and M9
+     - signals routed on M2 to M7, supply pins on M9 (sign-off ``routing``)
+     - met
+   * - workload power at TT
+     - at most 154 mW
+     - 136.59 mW, sign-off ``power`` and goal (estimate, the SRAM view is typical only); leakage 1.96 mW
+     - met
+   * - static IR drop
+     - within 2% per rail at 1.5 mW per SRAM
+     - VDD 1.49%, VSS 1.48% at 136.6 mW (estimate)
+     - met
+   * - throughput
+     - at most 17,000 cycles per head per window
+     - 16,655 (``bench_window_cycles``, sustained workload)
+     - met
+   * - size
+     - about 80,000 cells and 14 SRAMs, ``PIPES`` 1 to 2
+     - 107,873 synthesized cells at 625 ps, 14 SRAMs, ``PIPES`` = 2
+     - over the estimate
+   * - Liberty models at SS, TT and FF
+     - port setup, hold and clock-to-output within 5 ps of full timing
+     - within 5 ps at every corner (``make check-liberty``)
+     - met
+   * - four abutted instances
+     - setup and hold met at SS and FF from the models
+     - between instances +127.34 and +170.55 ps at SS, +366.85 and +76.58 ps at FF (``make check-array``, estimate)
+     - met
+   * - four abutted instances, flat
+     - setup and hold met at SS and FF, timed from the routed netlist and each instance's SPEF
+     - between instances +128.13 ps setup at SS and +76.58 ps hold at FF, inside an instance +12.16 and +6.09 ps (``make check-flat-array``, estimate); release 2.0's views gave +103.80 and +75.76, and +10.22 and +5.98 (run 19)
+     - met
+   * - DRC
+     - as for the 1.4 GHz grade
+     - sign-off ``drc`` passes: 0 judged markers, 53,322 markers in 14 rules that stock blocks break too, and the GDS holds every wire, via, pin and cell of the database
+     - met
+   * - LVS
+     - as for the 1.4 GHz grade
+     - sign-off ``lvs`` passes: 0 opens of 127,304 nets, 0 shorts, 0 of 1,221 ports without a label, 0 n-wells without a tap
+     - met
+   * - scan
+     - 16 chains at 100 MHz, 15 on ``clk`` within 10%, one on ``ctl_clk``, and the flush
+     - 15 chains of 1,449 to 1,450 flip-flops and one of 409, spare flip-flops included, all flushed with 0 wrong bits (``make scan-flush``)
+     - met
+   * - spare cells
+     - the plan's 1,092, reach at most 35 um from logic and 30 um from control registers
+     - 1,092 intact, logic spares SLVT of x1 drive or more; 32.1 um and 20.9 um (placement script, ``make check-spares``)
+     - met
+   * - metal-only change of the error stop's size
+     - closes at 625 ps through the spares (plan, Spare cells of the grade)
+     - trial on the grade's layout of RTL freeze 1.1: +8.9 ps setup and +4.0 ps hold at sign-off, 0 cells added, moved or resized, equal to RTL freeze 1.3, error stop testbench 4 of 4 (run 21); -43.2 ps with release 2.0's spares
+     - met
+   * - hold cells
+     - plan budget of 3,000
+     - 2,401 cells
+     - met
 
 Views of 2.1
 ~~~~~~~~~~~~
@@ -92,6 +201,110 @@ Source and sign-off of 3.0
      - 1,478, within the plan's budget of 2,000
    * - views
      - ``build/cisticola_attn_p1/views`` of that run
+
+No RTL file of the two-pipe macro changed for the derivative, and the 1.6 GHz grade built from the derivative's flow gives release 2.0's routed DEF byte for byte (run 17).
+
+.. image:: layout_p1.png
+   :alt: routed layout of the one-pipe derivative, Q, K and V macros along the north edge and the bias macro on the south edge
+
+The picture is the derivative of release 3.0 (139.2 x 208.8 um, ``make doc/layout_p1.png``) at the scale of the two-pipe picture in the README, drawn from the final layout of its release run (run 18): the six Q, K and V macros along the north edge, the bias macro on the south edge, and the logic below the row.
+
+Targets and results of 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures in this table come from the release run of 2309709 (release 3.0, run 18) and its own checks, unless a row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - requirement
+     - measured
+     - status
+   * - clock at SS, 0.63 V, 100 C
+     - 714 ps, setup uncertainty 21 ps, 5% OCV
+     - setup slack +20.0 ps over 51,694 endpoints, both modes
+     - met
+   * - hold at FF
+     - hold uncertainty 8 ps
+     - hold slack +4.0 ps, at an SRAM data input (estimate)
+     - met
+   * - bus and AXI4-Lite port budgets
+     - 250 ps and 785 ps in and out
+     - sign-off ``sdc`` and ``slack`` pass
+     - met
+   * - bus pass-through
+     - exactly three cycles, as in the two-pipe macro
+     - checked on every beat by the testbench, sign-off ``bench``
+     - met
+   * - clock insertion delay
+     - at most 380 ps
+     - 269.4 ps at SS, 200.3 ps at TT, 164.3 ps at FF (``make check-clock-tree``)
+     - met
+   * - clock skew, all sinks
+     - at most 60 ps
+     - 27.1 ps at SS, 20.7 ps at TT, 18.1 ps at FF, in ``func`` and ``shift`` (``make check-clock-tree``)
+     - met
+   * - SLVT share
+     - at most 28% of cells
+     - 1.1% of 61,415 cells, all 689 in the clock tree (``make check-vt``)
+     - met
+   * - outline
+     - 3:2, west and east long, 63% starting utilization of the derivative's own netlist
+     - 139.212 x 208.818 um, 63.2% at the floorplan, 67.5% placed (``make check-floorplan``)
+     - met
+   * - die area
+     - at most 29,100 um2
+     - 29,070 um2, sign-off ``goals`` (run 20, the same layout as release 3.0)
+     - met
+   * - memories
+     - seven SRAMs: Q, K and V in two 256x128 each, the bias table in one 64x256
+     - seven, in the plan's Derivative floorplan (``make check-floorplan``)
+     - met
+   * - layers and static IR drop
+     - signals M1 to M7, power on M8 and M9, at most 2% per rail at 1.5 mW per SRAM
+     - sign-off ``routing``; VDD 1.28%, VSS 1.14% at 63.3 mW (estimate)
+     - met
+   * - bus pins
+     - M4 and M6, each east pin level with its west partner, control on the north edge
+     - 537 pairs level on the LEF abstract (``make check-abstract``)
+     - met
+   * - scan
+     - 16 chains at 100 MHz with the flush
+     - 15 ``clk`` chains of 779 or 780 flip-flops and one ``ctl_clk`` chain of 391, flushed (``make scan-flush``)
+     - met
+   * - spare cells
+     - the plan's density, at most 35 um from logic and 30 um from control registers
+     - 816 cells in 40 groups, 23.5 um and 14.1 um
+     - met
+   * - hold cells
+     - within the plan's budget of 2,000
+     - 1,478
+     - met
+   * - workload power at TT
+     - at most 67.5 mW
+     - 63.34 mW, sign-off ``power`` and goal (estimate, the SRAM view is typical only)
+     - met
+   * - throughput
+     - one score per cycle, at most 17,000 cycles per head per window
+     - 16,641 (``bench_window_cycles``, sustained workload)
+     - met
+   * - size
+     - cell ceiling 110,000 (estimate about 55,000)
+     - 54,505 synthesized cells, 7 SRAMs
+     - met
+   * - Liberty models at SS, TT and FF
+     - within 5 ps of full timing
+     - within 0.84 ps at every corner (``make check-liberty``)
+     - met
+   * - eight abutted instances
+     - setup and hold met at SS and FF from the models
+     - between instances +206.88 and +150.72 ps at SS, +441.26 and +69.47 ps at FF (``make check-array``, estimate)
+     - met
+   * - eight abutted instances, flat
+     - setup and hold met at SS and FF, timed from the routed netlist and each instance's SPEF
+     - between instances +207.49 ps setup at SS and +69.54 ps hold at FF, inside an instance +14.64 and +6.17 ps (``make check-flat-array``, run 19, estimate)
+     - met
 
 Views of 3.0
 ~~~~~~~~~~~~
@@ -148,6 +361,9 @@ Source and sign-off of 2.0
    * - views
      - ``build/cisticola_attn_1g6/views`` of that run
 
+It needed no RTL change: synthesis at 625 ps, setup repair and the threshold swap stage closed it with 1.5% SLVT cells (plan, section Timing budgets, Speed grade).
+Commits after db86588 add the derivative and, from release 2.1, the new spare plan, and change no two-pipe RTL, so release 2.0 still builds from its own commit.
+
 Views of 2.0
 ~~~~~~~~~~~~
 
@@ -193,6 +409,106 @@ Source and sign-off of 1.3
    * - workload power at TT
      - 120.18 mW, against the goal of at most 135 mW (estimate)
 
+No base layer and nothing above M7 changes.
+The RTL has not changed since freeze 1.3, so main still builds release 1.3 as the ECO of release 1.2 (``make gds``), and CI does so on every run.
+
+Targets and results of 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures in this table come from the release run of 41211bf (release 1.3, run 12) and its own checks, unless a row says otherwise; release 1.2's are in run 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - requirement
+     - measured
+     - status
+   * - clock at SS, 0.63 V, 100 C
+     - 714 ps, setup uncertainty 21 ps, 5% OCV
+     - setup slack +17.8 ps over 94,244 endpoints, both modes
+     - met
+   * - hold at FF
+     - hold uncertainty 8 ps
+     - hold slack +3.7 ps
+     - met
+   * - bus port budgets
+     - 250 ps in and out, abutted neighbour
+     - sign-off ``sdc`` and ``slack`` pass, port skew 17.0 ps at SS against 35.7 ps
+     - met
+   * - AXI4-Lite budgets
+     - 785 ps in and out
+     - sign-off ``sdc`` and ``slack`` pass
+     - met
+   * - clock insertion delay
+     - at most 380 ps
+     - 310.8 ps at SS, 227.4 ps at TT, 186.1 ps at FF (``make check-clock-tree``)
+     - met
+   * - clock skew, all sinks
+     - at most 60 ps
+     - 46.4 ps at SS, 30.1 ps at TT, 24.3 ps at FF, in ``func`` and ``shift``, SRAM clock pins behind their gates and spare flip-flops included (``make check-clock-tree``)
+     - met
+   * - SLVT share
+     - at most 28% of cells
+     - 1.1% of 112,996 cells in the final layout, clock tree only (``make check-vt``)
+     - met
+   * - outline
+     - 3:2, west and east long, 63% starting utilization, die area at most 56,500 um2
+     - 194.076 x 291.114 um (56,498 um2), 63.0% at the floorplan, 67.7% routed (standard cells and macros over the 55,975 um2 core)
+     - met
+   * - layers
+     - signals M1 to M7, power on M8 and M9
+     - signals routed on M2 to M7, supply pins on M9 (sign-off ``routing``, ``make check-pins``)
+     - met
+   * - workload power at TT
+     - at most 135 mW (release 1.0: 150.5 mW)
+     - 120.18 mW, sign-off ``power`` and goal (estimate, the SRAM view is typical only); the spares take about 0.1 mW, the clock pins of their flip-flops
+     - met
+   * - static IR drop
+     - within 2% per rail at 1.5 mW per SRAM
+     - VDD 1.25%, VSS 1.35% at 120.2 mW (estimate)
+     - met
+   * - bus pins
+     - M4 and M6, each east pin level with its west partner, control on the north edge
+     - 537 pairs level, 0 failures on the DEF and the LEF abstract (``make check-pins``, ``make check-abstract``)
+     - met
+   * - throughput
+     - at most 17,000 cycles per head per window
+     - 16,655 (``bench_window_cycles``, sustained workload)
+     - met
+   * - size
+     - about 80,000 cells and 14 SRAMs, ``PIPES`` 1 to 2
+     - 101,355 synthesized cells in the layout (release 1.2, RTL freeze 1.1), 14 SRAMs, ``PIPES`` = 2
+     - over the estimate
+   * - Liberty models at SS, TT and FF
+     - port setup, hold and clock-to-output within 5 ps of full timing
+     - within 5 ps at every corner (``make check-liberty``); within 1.28 ps in release 1.2
+     - met
+   * - four abutted instances
+     - setup and hold met at SS and FF from the models
+     - between instances +202.8 and +158.4 ps at SS, +441.9 and +66.6 ps at FF (``make check-array``, estimate)
+     - met
+   * - four abutted instances, flat
+     - setup and hold met at SS and FF, timed from the routed netlist and each instance's SPEF
+     - between instances +203.41 ps setup at SS and +66.55 ps hold at FF, inside an instance +7.65 and +6.02 ps (``make check-flat-array`` on release 1.3's views rebuilt from main, equal by checksum, run 19, estimate)
+     - met
+   * - DRC
+     - the flow's KLayout deck, run by sign-off on a fifth of the die's 10 um windows (120 of 600), finds no marker of a rule that stock blocks keep; markers of the rules that stock blocks also break are counted and not judged
+     - sign-off ``drc`` passes: 0 judged markers, 52,389 markers in rules that stock blocks break too, and the GDS holds every wire, via, pin and cell of the database
+     - met
+   * - LVS
+     - every cell's layout is its library's, and the GDS's metal and vias connect every pin and port to the net that the database gives it, supplies included, with no short, no unlabelled port and every n-well on a tap (no devices are extracted)
+     - sign-off ``lvs`` passes: 0 opens of 122,014 nets, 0 shorts, 0 of 1,221 ports without a label, 0 n-wells without a tap
+     - met
+   * - scan
+     - 16 chains, 15 on ``clk`` within 10%, one on ``ctl_clk``
+     - 15 chains of 1,449 to 1,450 flip-flops and one of 407, spare flip-flops included, all flushed with 0 wrong bits (``make scan-flush``)
+     - met
+   * - hold cells
+     - plan budget of 3,000
+     - 2,392 cells
+     - met
+
 Views of 1.3
 ~~~~~~~~~~~~
 
@@ -234,6 +550,8 @@ Source and sign-off of 1.2
      - 120.17 mW, against the goal of at most 135 mW (estimate)
    * - views
      - ``build/cisticola_attn/views`` of that run
+
+With the fault script fixed (41211bf), all 20 bad inputs fail as they must on that run's build (run 10).
 
 Views of 1.2
 ~~~~~~~~~~~~
@@ -337,6 +655,13 @@ The release run is made from a clean checkout of the release commit:
 
 The table and ``runs/signoff.csv`` of that run are committed after it.
 
+Rebuilding 1.0
+~~~~~~~~~~~~~~
+
+A clean checkout of bc4cd4b with an empty build folder rebuilds it with ``make release``, with the RTL of its own freeze (2d9528f) and its own flow.
+Its copy of the limits has no power goal.
+The sign-off command's ``lock`` check compares the checkout with a lock folder beside it, if there is one. The locked limits now hold the power goal of release 1.1, so such a comparison sees a different limits file; with no lock folder beside the checkout, ``lock`` has nothing to judge. Release 1.0 has not been rebuilt since release 1.1 was made.
+
 Views of 1.0
 ~~~~~~~~~~~~
 
@@ -355,3 +680,15 @@ Known limits of 1.0
 - The LEF abstract carries no antenna data, and the kit has no antenna rules.
 - The GDS holds the date on which it was written, so its checksum differs between rebuilds of one layout. A second build of the same layout matched the ten other views byte for byte, and its GDS differed only in the date stamps of the library header and its 190 structures.
 - Three mutants of the sign-off check survive. The proofs of ``make formal``, added after the release commit, show that none of them changes an output in functional mode (plan, section Verification).
+
+Continuous integration
+----------------------
+
+``.ci/run`` runs ``make ci``, the test command of the README, in a fresh clone with an empty home folder.
+Its record by commit:
+
+- fc27c86: passed in 26 minutes, and 5035517 in 25 (run 13).
+- 41211bf, release 1.3's commit: CI was not run on it. Its equivalence step fails there: the commits from 41211bf to ac418d1 change documents only, and on ac418d1 that step ended with no answer after 717 s, because the checker could not pair the two spare flip-flops that hold ``ERROR_STOP``. From fc27c86 the step gives them their RTL names in its copy of the netlist and proves it equal to the RTL in 35 s (run 13).
+- db86588, release 2.0: passed in 30 minutes with both grades (run 16).
+- eed1424: passed in 43 minutes, before the grades ran side by side, beside a release run (run 18).
+- 76dd29c, release 2.1: CI builds both grades and the derivative, and runs the 1.6 GHz grade's and the derivative's steps beside the 1.4 GHz grade's, each at 4 threads. It passed in 27 minutes (function checks 1,060 s, the 1.6 GHz grade 501 s and the derivative 1,381 s beside them), while release 2.1's run shared the machine.
