@@ -313,7 +313,7 @@ Not checked
 - Capture with ``scan_mode`` = 1. Only the functional and shift modes are signed off.
 - The three SPEF files carry the same resistances and capacitances, because the kit's extraction rules hold one corner. They differ only in the order of the coupling capacitances.
 - The abstract carries no antenna data, so the chip router can't judge antennas on its wires to the north pins.
-- With no driving cell, ``scan_in[1]`` misses hold at FF by 4.24 ps at 0 ps input delay, at the first flip-flop of chain 1. The array check, with a ``BUFx4_ASAP7_75t_R`` driver, found +21.35 ps over all paths at FF, so the chip must drive the scan inputs no faster than that buffer at zero delay. Without a driver the worst AXI4-Lite input (``s_axi_awaddr[9]``) holds by 1.2 ps at FF.
+- With no driving cell and 0 ps of input delay, hold at FF misses by up to 1.12 ps on three AXI4-Lite address inputs (``s_axi_awaddr[3]``, ``[1]`` and ``[5]``, into the write address register) and by 0.98 ps on ``scan_in[2]`` at the first flip-flop of chain 2 (OpenSTA on the views' netlist and FF SPEF under the timing model's constraints, run 23). The array check, with a ``BUFx4_ASAP7_75t_R`` driver on every input, found +21.91 ps over all paths at FF, so the chip must drive the AXI4-Lite and scan inputs no faster than that buffer at zero delay. The same session gave +1.06 ps for the 1.6 GHz grade and +2.72 ps for the derivative, and release 1.0 missed by 4.24 ps on ``scan_in[1]``.
 - The time of a table load was not measured.
 
 Estimates

@@ -272,6 +272,34 @@ Over the whole layout the views' SPEF carries 7.9% more capacitance than the sig
 
 Each session took about 95 s and 2 GB. Both ran while the three sign-offs were running, which does not change their figures.
 
+Hold at the inputs without a driver
+-----------------------------------
+
+The integration notes gave release 1.0's hold at FF for inputs with no driving cell. After the run, one OpenSTA session a macro read the views' netlist and FF SPEF with the constraints that the FF timing model was written from (``logs/timing_view_FF.sdc`` of the views, no driving cell, 0 ps of input delay):
+
+.. code-block:: text
+
+   1.4 GHz grade  worst slack min -1.12   s_axi_awaddr[3] -> u_regs.write_address[3]  (-0.97 [1], -0.58 [5])
+                                  -0.98   scan_in[2] -> first flip-flop of chain 2
+   1.6 GHz grade  worst slack min +1.06
+   derivative     worst slack min +2.72
+
+The array check, with a ``BUFx4_ASAP7_75t_R`` on every input, gives +21.91 ps over all paths at FF for the 1.4 GHz grade, and the integration notes now ask the chip to drive the AXI4-Lite and scan inputs no faster than that buffer.
+
+CI on an idle machine
+---------------------
+
+After the run, ``.ci/run`` ran in a fresh clone of 3701b65 (this run's commit and the two scripts of the path study) with an empty build folder and an empty home, with nothing else on the machine. It passed in 1,804 s (30 min 4 s):
+
+.. code-block:: text
+
+   CI function: 1132 s   gates: 84 s   flow: 280 s   early: 222 s   floorplan: 12 s   equivalence: 68 s
+   CI grade cisticola_attn_1g6 PASS, 494 s
+   CI derivative cisticola_attn_p1 PASS, 1543 s (function 1181 s)
+   CI PASS
+
+The 1.4 GHz grade's six steps run one after the other and take 1,798 s of the 1,804; its function step (the sign-off command's bench, mutant and coverage checks at 4 cores) takes 1,132 s, while the derivative's function step (1,181 s) and the 1.6 GHz grade's flow run beside it. That series is why CI takes just over 30 minutes. Starting the grade's flow beside its function step would shorten it; that was not done.
+
 What failed
 -----------
 
