@@ -298,7 +298,9 @@ After the run, ``.ci/run`` ran in a fresh clone of 3701b65 (this run's commit an
    CI derivative cisticola_attn_p1 PASS, 1543 s (function 1181 s)
    CI PASS
 
-The 1.4 GHz grade's six steps run one after the other and take 1,798 s of the 1,804; its function step (the sign-off command's bench, mutant and coverage checks at 4 cores) takes 1,132 s, while the derivative's function step (1,181 s) and the 1.6 GHz grade's flow run beside it. That series is why CI takes just over 30 minutes. Starting the grade's flow beside its function step would shorten it; that was not done.
+A second run, in a fresh clone of 059bfe3 (documents only after 3701b65), also alone on the machine, passed in 1,644 s (27 min 24 s): function 1,041 s, gates 69, flow 235, early 219, floorplan 14, equivalence 61; the 1.6 GHz grade 475 s and the derivative 1,377 s beside them. The same job thus varies by about 10% between two idle runs.
+
+In the first run the 1.4 GHz grade's six steps run one after the other and take 1,798 s of the 1,804; its function step (the sign-off command's bench, mutant and coverage checks at 4 cores) takes 1,132 s, while the derivative's function step (1,181 s) and the 1.6 GHz grade's flow run beside it. That series is why the first run took just over 30 minutes. Starting the grade's flow beside its function step would shorten it; that was not done.
 
 What failed
 -----------
