@@ -102,7 +102,9 @@ module ctl_regs #(
   assign accepting = !ctl_rst & (state == IDLE);
   assign s_axi_awready = accepting & !address_held;
   assign s_axi_wready = accepting & !data_held;
-  assign s_axi_arready = accepting & !read_held;
+  // A read is taken only while no half of a write is held, so that it waits for every write whose address or
+  // data was presented before it; one presented in the same cycle is served after that write.
+  assign s_axi_arready = accepting & !read_held & !address_held & !data_held;
 
   assign address_fire = s_axi_awvalid & s_axi_awready;
   assign data_fire = s_axi_wvalid & s_axi_wready;

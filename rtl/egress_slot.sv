@@ -85,7 +85,7 @@ module egress_slot #(
     assign choice = waiting[1] & (!waiting[0] | !last_served);
     assign fill_beat = head_beat[choice];
 
-    // Reset to pipe 1 so that pipe 0 wins the first contest.
+    // After a core reset, pipe 1 counts as served last.
     always_ff @(posedge clk) begin
       if (rst) begin
         last_served <= 1'b1;

@@ -808,6 +808,86 @@ module tb;
     release_axi();
   endtask
 
+  // A read waits for every write presented before it. The first write's address is taken and its data comes
+  // some edges later, the second write's address follows at once, and a read of the second write's register
+  // comes two edges after that address. The read must be answered after both writes, with the second value.
+  task automatic read_behind_second_write(input logic [11:0] first_address, input logic [31:0] first_data,
+                                          input logic [11:0] second_address, input logic [31:0] second_data);
+    int reads;
+    int writes;
+    int read_edge;
+    bit first_address_taken;
+    bit first_data_taken;
+    bit aw_fire;
+    bit w_fire;
+    bit ar_fire;
+    bit b_fire;
+    bit r_fire;
+    logic [1:0] b_code;
+    logic [1:0] r_code;
+    logic [31:0] r_value;
+    take_axi();
+    ctl_wait();
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = first_address;
+    s_axi_wvalid = 1'b0;
+    s_axi_wdata = first_data;
+    s_axi_wstrb = 4'hF;
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr = second_address;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    reads = 0;
+    writes = 0;
+    read_edge = -1;
+    first_address_taken = 1'b0;
+    first_data_taken = 1'b0;
+    for (int edge_count = 0; edge_count < 60 && (reads < 1 || writes < 2); edge_count++) begin
+      if (edge_count == read_edge) s_axi_arvalid = 1'b1;
+      if (edge_count == 8) s_axi_wvalid = 1'b1;
+      settle();
+      aw_fire = s_axi_awvalid && s_axi_awready === 1'b1;
+      w_fire = s_axi_wvalid && s_axi_wready === 1'b1;
+      ar_fire = s_axi_arvalid && s_axi_arready === 1'b1;
+      b_fire = s_axi_bvalid === 1'b1;
+      r_fire = s_axi_rvalid === 1'b1;
+      b_code = s_axi_bresp;
+      r_code = s_axi_rresp;
+      r_value = s_axi_rdata;
+      ctl_wait();
+      if (aw_fire) begin
+        if (!first_address_taken) begin
+          first_address_taken = 1'b1;
+          s_axi_awaddr = second_address;
+          read_edge = edge_count + 3;
+        end else begin
+          s_axi_awvalid = 1'b0;
+        end
+      end
+      if (w_fire) begin
+        if (!first_data_taken) begin
+          first_data_taken = 1'b1;
+          s_axi_wdata = second_data;
+        end else begin
+          s_axi_wvalid = 1'b0;
+        end
+      end
+      if (ar_fire) s_axi_arvalid = 1'b0;
+      if (b_fire) begin
+        writes = writes + 1;
+        check(b_code == 2'(RESP_OKAY), "write ahead of a read: not answered OKAY");
+      end
+      if (r_fire) begin
+        reads = reads + 1;
+        check(writes == 2, $sformatf("a read presented after a second write's address was answered after %0d of 2 writes", writes));
+        check(r_code == 2'(RESP_OKAY) && r_value === second_data,
+              $sformatf("read behind a second write returned %h (%s), expected the new value %h", r_value, resp_name(int'(r_code)), second_data));
+      end
+    end
+    check(reads == 1 && writes == 2, $sformatf("%0d of 1 read and %0d of 2 writes answered", reads, writes));
+    release_axi();
+  endtask
+
   task automatic missing_pipe_reads(input int pipe, input string what);
     for (int k = 0; k < 4; k++) read_resp_expect(pipe_reg(REG_PIPE_CTRL + 12'(4 * k), pipe), RESP_SLVERR, what);
   endtask
@@ -1537,6 +1617,7 @@ module tb;
     axi_transfer(1'b1, 1'b1, 1'b0, 12'h070, 32'h1, 4'hF, 12'h03C, write_resp, read_resp, data, edges);
     check(write_resp == RESP_SLVERR && read_resp == RESP_SLVERR, "unmapped write and read together");
     second_read_behind_write(REG_IRQ_ENABLE, 32'h96, 32'h96, REG_BIAS_STAGE + 12'h14, 32'hCAFE_F00D);
+    read_behind_second_write(REG_BIAS_STAGE, 32'h1357_9BDF, REG_IRQ_ENABLE, 32'h69);
     reg_write(REG_IRQ_ENABLE, 32'h0);
     ready_delay_max = 0;
 
