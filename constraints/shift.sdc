@@ -11,14 +11,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# Shift mode holds scan_en high, so every scan flop loads its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is not held here: the tester drops it before each capture pulse and raises it after, so it is timed
+# as a scan input on clk, and with it free both the scan and the functional inputs of every scan flop are timed.
 
 # Shift mode holds scan_mode high, which bypasses the reset synchronizers and opens the clock gates.
 set_case_analysis 1 [get_ports scan_mode]
 
-# The tester holds both resets released while the chains shift, and every
-# flip-flop takes its scan input, so neither reset reaches a captured pin here.
+# The tester holds both resets released in this mode, so neither is timed here.
 set_case_analysis 1 [get_ports rst_n]
 set_case_analysis 1 [get_ports ctl_rst_n]
 
@@ -31,7 +30,7 @@ set core [at_mean_arrival clk]
 set control [at_mean_arrival ctl_clk]
 set budget [expr {0.2 * 10000}]
 
-set core_inputs {tok_in_* res_in_*}
+set core_inputs {tok_in_* res_in_* scan_en}
 set core_outputs {tok_out_* res_out_*}
 for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_inputs "scan_in\[$chain\]"
