@@ -28,8 +28,8 @@ LAYOUT_HOOK ?= tools/layout_hook.tcl
 export DESIGN_JSON DESIGN BUILD THREADS VT_LIST CLOCK_VT PLATFORM_DIR SDC_FILES NETLIST LAYOUT_HOOK GRADE_FILE
 export FLOW_DIR = flow
 
-# Release 1.3, the 1.4 GHz grade, is a metal-only ECO of release 1.2. With
-# ECO_BASE empty, as for the 1.6 GHz grade, the whole flow runs from the RTL.
+# Every grade runs the whole flow from the RTL. ECO_BASE names a commit whose
+# routed layout a metal-only ECO starts from instead, as in the trial below.
 RELEASE_1_2 = 6ae82b85d12e9aa00c68455f5bd1f2031ce8d11b
 
 # SPARE PLAN TRIAL
@@ -42,7 +42,7 @@ ECO_BASE_GRADE = cisticola_attn_1g6
 ECO_PATCH = flow/error_stop_patch_1g6.txt
 ECO_MAP = flow/error_stop_map_1g6.tsv
 endif
-ECO_BASE ?= $(if $(GRADE_FILE),,$(RELEASE_1_2))
+ECO_BASE ?=
 
 # A grade without an ECO has no map, so the spare check and the bad inputs
 # treat every spare as unused.
@@ -108,9 +108,9 @@ $(BUILD)/6_final.odb: $(call stamp,$(BUILD)/5_2_eco.odb $(setup_files) flow/fini
 
 else
 # METAL-ONLY ECO
-# The layout is release 1.2's, rebuilt from its commit in a folder of its own,
+# The layout is that of the commit ECO_BASE, rebuilt in a folder of its own,
 # with the error stop patched into its spare cells. The stages up to placement
-# are that release's, and the own checks read them from there.
+# are the base's, and the own checks read them from there.
 ECO_BASE_DIR = $(BUILD)/base
 ECO_BASE_BUILD = $(ECO_BASE_DIR)/build/$(DESIGN)
 
@@ -147,8 +147,8 @@ check-eco-map: $(ECO_BASE_BUILD)/6_final.odb $(ECO_PATCH)
 	python3 scripts/eco_map.py $(ECO_PATCH) $(ECO_BASE_BUILD)/6_final.def $(BUILD)/error_stop_map.tsv
 	diff $(ECO_MAP) $(BUILD)/error_stop_map.tsv
 
-# The masks that the change needs: the GDS of release 1.2 against this one,
-# layer by layer.
+# The masks that the change needs: the base's GDS against this one, layer by
+# layer.
 .PHONY: mask-list
 mask-list: $(BUILD)/6_final.gds $(ECO_BASE_BUILD)/6_final.odb
 	$(PYTHON_EXE) scripts/mask_diff.py $(ECO_BASE_BUILD)/6_final.gds $(BUILD)/6_final.gds | tee $(BUILD)/reports/mask_list.txt

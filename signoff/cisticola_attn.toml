@@ -68,12 +68,3 @@ top = "error_stop_tb"
 files = ["models/fakeram_256x128.sv", "models/fakeram7_64x256.sv", "tb/attn_bench_pkg.sv", "tb/error_stop_tb.sv"]
 plusargs = ["+test=regs", "+test=edges", "+test=stop", "+test=resets"]
 
-# ECO
-# Release 1.3 starts from release 1.2's routed layout, rebuilt from its
-# commit, and changes metal and vias only. The layers that must not change
-# are those above M7, since the patch needs M1 to M7 and V1 to V6.
-[frozen]
-start = "$build/base/build/cisticola_attn/6_final.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M8", "M9", "V7", "V8"]
-reason = "release 1.3 patches the error stop into release 1.2's spare cells and reroutes the nets that it touches on M1 to M7"
