@@ -202,7 +202,7 @@ The ``ERROR_STOP`` testbench runs are named by their plusargs with the prefix ``
    * - S1
      - medium
      - With the stop set and no error, the last beat of a window carries a NaN. The note never said when the NaN bit is set against the buffer becoming full, so the window might or might not start.
-     - The note gives both edges: a beat taken at edge t sets its error at t+2, and its window starts at t+2 at the earliest, so a NaN in the last beat does not stop its own window and a NaN in an earlier beat does.
+     - The note gives both edges: a beat taken at edge t sets its error at t+2, and its window starts at t+2 if it can start then and otherwise at the first edge at which it can, so a NaN in the last beat does not stop a window that starts at t+2 and a NaN in an earlier beat does.
      - ``stop:test=edges`` (NaN swept over 19 edges against a start)
    * - S2
      - medium

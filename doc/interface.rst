@@ -172,7 +172,7 @@ A beat presented at ``tok_in_*`` before rising edge n of ``clk`` appears at ``to
 A result beat is passed on in the same way.
 A result beat that is idle (``res_in_valid`` = 0) when it reaches the middle register can be replaced by a beat of this instance, which then leaves at ``res_out_*`` after edge n+2.
 The other fields of an idle beat carry no meaning.
-The bus registers load their fields only with a valid beat and during reset, so an idle beat leaves with the fields of the last beat that the same register took.
+The bus registers load their fields only with a valid beat and on every edge of a core reset, so an idle beat leaves with the fields of the last beat that the same register took.
 
 There is no backpressure.
 While ``rst_n`` is asserted the bus registers hold idle beats, so both buses carry ``valid`` = 0 out of the east edge, and beats arriving at the west edge are lost.
@@ -221,7 +221,7 @@ For a matching beat the tap keeps an expected index for each kind.
 
 A lost beat therefore costs exactly the window that it belonged to, and the next window whose Q index 0 arrives is taken in full.
 A core reset, a disable or an overrun leave the tap waiting, with the same effect.
-Each accepted beat is checked for the E4M3 NaN codes 0x7F and 0xFF.
+Each beat that the tap writes is checked for the E4M3 NaN codes 0x7F and 0xFF.
 A NaN sets the NaN error of that pipe, and the value is used as zero in every product.
 
 Each pipe has two window buffers.
@@ -244,7 +244,7 @@ When a result slot reaches the middle register idle and a queue holds a beat, th
 With beats waiting in both queues the pipes alternate, starting with the one that was not served last.
 Within a pipe, beats leave in the order in which they were produced.
 A beat produced while its queue holds four beats is dropped and sets the result overrun error of that pipe, even if a beat leaves the queue in the same cycle.
-After a core reset, pipe 0 wins the first slot that both pipes want.
+After a core reset, pipe 1 counts as served last.
 
 A write of the next window into the Q, K or V memory holds the read pipeline of that pipe for one cycle.
 K and V writes always hold it.
@@ -259,7 +259,7 @@ Every register is 32 bits wide and is accessed as a whole word.
 A write whose ``WSTRB`` is not 1111, or to an address that is not listed, answers SLVERR and changes nothing.
 A read of an address that is not listed answers SLVERR with data 0.
 An address that is not a multiple of 4 is not listed.
-A write to a read-only register answers OKAY and changes nothing.
+A write with ``WSTRB`` 1111 to a read-only register answers OKAY and changes nothing, except where the Write rules give SLVERR.
 Registers of pipe p exist for p < ``PIPES``.
 
 .. list-table::
@@ -338,7 +338,7 @@ Write rules:
 - ``SCORE_SCALE`` and ``BIAS_COMMIT`` are accepted only while the pipe is idle. Otherwise they answer SLVERR and change nothing.
 - ``BIAS_COMMIT`` with ``row`` above 44, or with ``pipe`` not below ``PIPES``, answers SLVERR and writes nothing.
 - Writing 1 to a bit of ``ERROR`` clears it. An error event in the cycle of the clear sets the bit again, so no event is lost. A write of 0 still crosses to the core and is answered after the acknowledgement.
-- While the core domain is in reset, reads and writes of ``ERROR``, ``PIPE_STATUS``, ``SCORE_SCALE`` and ``BIAS_COMMIT`` answer SLVERR, and writes change nothing.
+- While the core domain is in reset, reads of ``ERROR``, ``PIPE_STATUS``, ``SCORE_SCALE`` and ``BIAS_COMMIT`` answer SLVERR with data 0, and writes of them answer SLVERR and change nothing.
 
 ``ERROR`` clears and bias row commits cross into the core domain by a four-phase request and acknowledge.
 Their write response is returned after the acknowledgement.
@@ -351,7 +351,7 @@ While ``s_axi_rvalid`` is 0, ``s_axi_rresp`` and ``s_axi_rdata`` hold the last r
 The write address and the write data are accepted separately.
 A read and a write presented in the same cycle are both served, the write first, so a read of the register being written returns the new value.
 A read that arrives while any part of a write is pending waits for that write in the same way.
-Clearing the enable stops the tap at once.
+Clearing the enable stops the tap. A beat taken by the west registers at edge t is matched against the enable and ``PIPE_HEAD`` as they stand after edge t.
 The partial window and a full buffer that has not started are discarded, and the window being computed finishes and delivers its results.
 After the pipe is enabled again, the tap waits for Q index 0.
 Setting hold lets the window being computed finish and starts no other, while the tap goes on filling.
@@ -373,8 +373,8 @@ It is read and written normally while the core domain is in reset.
 
 A window start is decided at each rising edge of ``clk`` from the values that enable, hold, ``ERROR`` and ``ERROR_STOP`` hold before that edge.
 A register write takes effect at the rising edge of ``ctl_clk`` at which ``s_axi_bvalid`` rises, an error event sets its bit at the ``clk`` edge that ends the cycle of the event, and a clear takes effect at the ``clk`` edge at which the core takes the request.
-A beat taken by the west registers at edge t sets its token overrun, sequence or NaN error at edge t+2, and a window whose last beat is taken at edge t starts at edge t+2 at the earliest.
-A NaN in the last beat of a window therefore does not stop that window, and a NaN in any earlier beat does.
+A beat taken by the west registers at edge t sets its token overrun, sequence or NaN error at edge t+2, and a window whose last beat is taken at edge t starts at edge t+2 if it can start then, and otherwise at the first edge at which it can.
+A NaN in the last beat therefore does not stop a window that starts at t+2, and a NaN in any earlier beat does.
 A result overrun comes from a window that has already started, and the last query's beats are produced after the next window has started, so such an overrun stops the window after the next one.
 Where two requests meet, the outcome is:
 

@@ -87,7 +87,7 @@ Pipeline and throughput
 -----------------------
 
 A pipe computes one score per cycle, with the keys in the inner loop.
-Query i takes 128 consecutive cycles against keys 0 to 127, and the next query follows at once, also across a window boundary.
+Query i takes 128 consecutive cycles against keys 0 to 127, and the next query of the window follows at once. Consecutive windows have one idle cycle between them.
 Each cycle the pipe reads one K word and one V word (two 128-bit macros each).
 The Q word is read once per query and held for its 128 keys.
 
