@@ -350,7 +350,7 @@ The slave handles one transaction at a time.
 While ``s_axi_rvalid`` is 0, ``s_axi_rresp`` and ``s_axi_rdata`` hold the last read response, and while ``s_axi_bvalid`` is 0, ``s_axi_bresp`` holds the last write response. After a control reset they read OKAY and 0 until the first response.
 The write address and the write data are accepted separately.
 A read and a write presented in the same cycle are both served, the write first, so a read of the register being written returns the new value.
-A read that arrives while any part of a write is pending waits for that write in the same way.
+A read waits for every write whose address or data was presented before it or in the same cycle.
 Clearing the enable stops the tap. A beat taken by the west registers at edge t is matched against the enable and ``PIPE_HEAD`` as they stand after edge t.
 The partial window and a full buffer that has not started are discarded, and the window being computed finishes and delivers its results.
 After the pipe is enabled again, the tap waits for Q index 0.
