@@ -7,8 +7,8 @@ The token bus enters the west instance and the result bus leaves the east instan
 Once software has given every pipe its own head number, the four instances cover heads 0 to 7.
 The one-pipe derivative ``cisticola_attn_p1`` is placed eight in a row instead, one head each (section The one-pipe derivative).
 
-The figures of the 1.4 GHz grade in these notes are those of release 1.3, as run 23 rebuilt and signed it off at 2b08635 (the same routed DEF, netlist, SPEF and models as the release), from its sign-off run, view logs and own checks, unless a paragraph names another run.
-The routed DEF has the MD5 checksum de8e928328b1bf9a58fd483b6a842676. The outline, pins and supply straps are those of every release since 1.0.
+The figures in these notes are those of releases 1.4, 2.2 and 3.1, which run 24 built and signed off at b6a30b2, from its sign-off runs, view logs and own checks, unless a paragraph names another run.
+The routed DEF of release 1.4 has the MD5 checksum 385cd7cdf56dca701f453c8446a11e1d. The outline, pins and supply straps are those of every release since 1.0.
 A figure that rests on the typical-only SRAM timing view is marked as an estimate.
 
 Placing the array
@@ -98,10 +98,10 @@ The straps stop short of the north and south edges, and the pitch of the array i
 Every strap must be fed from above.
 
 The static drop limit is 2% per rail for the whole path from the bump to the cell.
-Sign-off measured 1.25% on ``VDD`` and 1.35% on ``VSS`` inside the block, with every M9 strap held ideal over its full length (run 23).
-The chip's own drop, from the bumps to any point of any strap, must therefore stay within 0.75% on ``VDD`` and 0.65% on ``VSS``.
+Sign-off measured 1.15% on ``VDD`` and 1.05% on ``VSS`` inside the block, with every M9 strap held ideal over its full length (run 24).
+The chip's own drop, from the bumps to any point of any strap, must therefore stay within 0.85% on ``VDD`` and 0.95% on ``VSS``.
 Note that this share includes the drop along the straps between the chip's feed points, which the block's figure leaves out.
-Both figures take the specification's 1.5 mW per SRAM and the 120.2 mW of the sustained workload at TT. Release 1.0, at 150.5 mW, measured 1.30% and 1.27%.
+Both figures take the specification's 1.5 mW per SRAM and the 120.7 mW of the sustained workload at TT. Release 1.3, at 120.2 mW, measured 1.25% and 1.35%.
 
 Clocks
 ------
@@ -119,22 +119,22 @@ The mean arrivals are written beside each timing model (``.arrival``).
      - latest sink (ps)
      - skew over all sinks (ps)
    * - SS
-     - 251.4
-     - 272.8
-     - 310.8
-     - 46.4
+     - 250.6
+     - 250.8
+     - 301.2
+     - 36.1
    * - TT
-     - 192.8
-     - 204.6
-     - 227.4
-     - 30.1
+     - 193.9
+     - 188.6
+     - 224.7
+     - 26.4
    * - FF
-     - 161.4
-     - 165.6
-     - 186.1
-     - 24.3
+     - 163.7
+     - 153.4
+     - 185.3
+     - 23.2
 
-The skew at SS is 46.4 ps, within the 60 ps target, and the clock tree check passes at every corner in both modes (run 23). Release 1.0's figures were 247.8 and 255.2 ps of mean arrival and 42.7 ps of skew at SS.
+The skew at SS is 36.1 ps, within the 60 ps target, and the clock tree check passes at every corner in both modes (run 24). Release 1.3's figures were 251.4 and 272.8 ps of mean arrival and 46.4 ps of skew at SS, so a chip takes the arrivals of the release it holds.
 
 The array check assumed the following:
 
@@ -143,7 +143,7 @@ The array check assumed the following:
 - The models' delay arcs carry the 5% sign-off derate, with 21 ps of setup and 8 ps of hold uncertainty.
 - Top inputs are driven by ``BUFx4_ASAP7_75t_R``, and top outputs carry 4 fF (bus) and 10 fF (the rest).
 
-Flat timing of release 1.3's four instances, from the routed netlist with each instance's own SPEF and the same assumptions (``make check-flat-array``, run 19), met setup and hold at SS and FF: between instances +203.41 ps of setup at SS and +66.55 ps of hold at FF, within 0.65 ps of the model check, and inside an instance +7.65 ps of setup at SS and +6.02 ps of hold at FF. Setup inside an instance reads 10.2 ps less than the block's sign-off (+17.8 ps). The views' SPEF, which carries about 8% more capacitance than the sign-off command's own extraction, accounts for the whole gap: on the same worst path, with the same netlist and constraints in one OpenSTA session, it gives +7.65 ps, and the sign-off command's SPEF +17.79 ps (run 23). Releases 2.0 and 3.0 show the same kind of gap for the same reason (run 19). A chip that times the array from the views sees the smaller margins.
+Flat timing of release 1.4's four instances, from the routed netlist with each instance's own SPEF and the same assumptions (``make check-flat-array``, run 24), met setup and hold at SS and FF: between instances +177.42 ps of setup at SS and +68.99 ps of hold at FF, within 0.8 ps of the model check, and inside an instance +21.21 ps of setup at SS and +6.14 ps of hold at FF. Setup inside an instance reads 4.0 ps less than the block's sign-off (+25.2 ps). The views' SPEF carries about 8% more capacitance than the sign-off command's own extraction, which on release 1.3's worst path accounted for the whole of such a gap (run 23). A chip that times the array from the views sees the smaller margins.
 
 A chip that times the models must do the same in two respects.
 The models' delay arcs carry no derate, while their setup and hold arcs already hold the block's own, so the top derates the delay arcs by 5%.
@@ -151,35 +151,35 @@ Its clocks must be propagated, because with ideal clocks OpenSTA takes each mode
 
 The chip tree must therefore deliver:
 
-- ``clk`` to each instance at most 66.5 ps later and at most 202.8 ps earlier than to its west neighbour. These are the hold slack at FF and the setup slack at SS between instances of release 1.3, after uncertainty, the smaller of the model check (run 12) and flat timing (run 19).
-- ``ctl_clk`` to each instance at most 14.0 ps later and at most 16.6 ps earlier than ``clk`` to the same instance. This is the figure that the chip's clock tree must meet between the two clocks at each instance, not a typical margin: it is the whole slack of release 1.3's worst crossings (table below), set by the error stop's crossings through spare cells, and the block holds nothing beyond it. A ``ctl_clk`` later than 14.0 ps fails setup from ``ctl_clk`` to ``clk`` at SS, and one earlier than 16.6 ps fails hold from ``ctl_clk`` to ``clk`` at FF.
+- ``clk`` to each instance at most 68.9 ps later and at most 176.6 ps earlier than to its west neighbour. These are the hold slack at FF and the setup slack at SS between instances of release 1.4, after uncertainty, the smaller of the model check and flat timing (run 24).
+- ``ctl_clk`` to each instance at most 61.3 ps later and at most 9.3 ps earlier than ``clk`` to the same instance. This is the figure that the chip's clock tree must meet between the two clocks at each instance, not a typical margin: it is the whole slack of release 1.4's worst crossings (table below), and the block holds nothing beyond it. A ``ctl_clk`` later than 61.3 ps fails hold from ``clk`` to ``ctl_clk`` at FF, and one earlier than 9.3 ps fails hold from ``ctl_clk`` to ``clk`` at FF.
 - The feeder's launching registers, the result sink's capturing registers and the AXI4-Lite fabric's registers clocked at the block's mean arrival, that is later than the block's clock pins by the mean arrival above.
 
 .. list-table::
    :header-rows: 1
 
-   * - crossing in release 1.3, worst slack (ps)
+   * - crossing in release 1.4, worst slack (ps)
      - SS
      - TT
      - FF
    * - ``clk`` to ``ctl_clk``, setup
-     - 23.83
-     - 232.10
-     - 345.38
+     - 108.74
+     - 278.96
+     - 372.28
    * - ``clk`` to ``ctl_clk``, hold
-     - 104.56
-     - 65.83
-     - 42.53
+     - 111.73
+     - 78.47
+     - 61.35
    * - ``ctl_clk`` to ``clk``, setup
-     - 14.04
-     - 225.28
-     - 346.16
+     - 69.74
+     - 273.39
+     - 385.82
    * - ``ctl_clk`` to ``clk``, hold
-     - 61.36
-     - 36.05
-     - 16.60
+     - 51.23
+     - 27.83
+     - 9.39
 
-The bounds of release 1.0 were 67.2 and 248.5 ps for ``clk`` and 51.4 and 13.5 ps for ``ctl_clk``, so a chip built to them must check them again. The worst crossings of release 1.3 run through the error stop's spare cells: the ``ERROR_STOP`` flip-flop to the pipe's query load (``ctl_clk`` to ``clk``) and the core errors to the bias stage (``clk`` to ``ctl_clk``), where release 1.2's worst crossings had about 60 and 130 ps of setup at SS.
+The bounds of release 1.3 were 66.5 and 202.8 ps for ``clk`` and 14.0 and 16.6 ps for ``ctl_clk``, so a chip built to them must check them again: release 1.4 allows ``ctl_clk`` less lead (9.3 ps against 16.6) and more lag. Release 1.3's worst crossings ran through the error stop's spare cells; in release 1.4 the error stop is laid out with the rest of the logic.
 The timing models hold no internal crossing, so the view build reports these slacks in its log (``logs/timing_view_CORNER.log`` of the views folder).
 
 Bus pass-through
@@ -243,13 +243,15 @@ Scan
 ----
 
 Each instance has 16 chains from ``scan_in[i]`` to ``scan_out[i]`` on the north edge.
-Chains 0 to 14 hold the ``clk`` flip-flops, 1,449 or 1,450 each, and chain 15 holds the 407 ``ctl_clk`` flip-flops, spare flip-flops included.
-The scan flip-flop has only an inverted output, and repair put inverters on some chains, so in release 1.3 chains 0 and 15 invert from input to output and the others do not (traced from the routed netlist by ``scripts/scan_flush.py``, run 23).
+Chains 0 to 14 hold the ``clk`` flip-flops, 1,449 or 1,450 each, and chain 15 holds the 409 ``ctl_clk`` flip-flops, spare flip-flops included.
+The scan flip-flop has only an inverted output, and repair put inverters on some chains, so in release 1.4 chains 0 and 15 invert from input to output and the others do not (traced from the routed netlist by ``scripts/scan_flush.py``, run 24).
 The chip may join the chains of the four instances as it likes.
 
-In shift mode both clocks run at 100 MHz from one source, ``scan_mode`` and ``scan_en`` are 1, and both resets are held at 1.
+In shift mode both clocks run at 100 MHz from one source, ``scan_mode`` is 1 and both resets are held at 1.
 The reset synchronizers are then bypassed and the clock gates are open.
-Scan ports are timed at a fifth of the period of their chain's clock in every mode, and in shift every port is.
+``scan_en`` is 1 while the chains shift; the tester drops it before each capture pulse and raises it after.
+Scan ports are timed at a fifth of the period of their chain's clock in every mode, and in shift every port is, ``scan_en`` included, on ``clk``.
+Its tree to the SE pins of every scan flip-flop has +5.90 ns of setup at SS in sign-off's shift mode and +90.5 ps of hold at FF (run 24).
 In functional mode ``scan_en`` and ``scan_mode`` are 0.
 
 Views
@@ -286,21 +288,21 @@ Checks and results
    :header-rows: 1
 
    * - check
-     - result on the rebuild of release 1.3 (run 23)
+     - result on release 1.4 (run 24)
    * - sign-off command, every check
-     - SIGNOFF PASS, 29 checks passed, ``frozen`` against release 1.2 included
+     - SIGNOFF PASS, 28 checks passed
    * - bus pin pairs on the LEF abstract (``make check-abstract``)
      - 537 pairs level and on one layer, every pin on its edge
    * - models against full timing at SS, TT and FF (``make check-liberty``)
-     - every arc of 1,215 ports within 1.47 ps, against 5 ps
+     - every arc of 1,215 ports within 1.29 ps, against 5 ps
    * - four instances, pitch and pin contact (``make check-array``)
      - pitch equal to the abstract's width, 1,611 east pins joined directly and touching
    * - four instances at SS, setup and hold (``make check-array``)
-     - between instances +202.82 and +158.38 ps, all paths +112.95 and +56.24 ps
+     - between instances +176.65 and +161.63 ps, all paths +104.99 and +54.09 ps
    * - four instances at FF, setup and hold (``make check-array``)
-     - between instances +441.85 and +66.60 ps, all paths +291.48 and +21.91 ps
+     - between instances +427.96 and +68.94 ps, all paths +269.95 and +22.49 ps
    * - four instances flat at SS and FF (``make check-flat-array``)
-     - between instances +203.41 ps setup at SS and +66.55 ps hold at FF, inside an instance +7.65 and +6.02 ps
+     - between instances +177.42 ps setup at SS and +68.99 ps hold at FF, inside an instance +21.21 and +6.14 ps
    * - scan flush through all 16 chains (``make scan-flush``)
      - 0 wrong bits
    * - own checks on their bad inputs (``make check-negatives``)
@@ -313,7 +315,7 @@ Not checked
 - Capture with ``scan_mode`` = 1. Only the functional and shift modes are signed off.
 - The three SPEF files carry the same resistances and capacitances, because the kit's extraction rules hold one corner. They differ only in the order of the coupling capacitances.
 - The abstract carries no antenna data, so the chip router can't judge antennas on its wires to the north pins.
-- With no driving cell and 0 ps of input delay, hold at FF misses by up to 1.12 ps on three AXI4-Lite address inputs (``s_axi_awaddr[3]``, ``[1]`` and ``[5]``, into the write address register) and by 0.98 ps on ``scan_in[2]`` at the first flip-flop of chain 2 (OpenSTA on the views' netlist and FF SPEF under the timing model's constraints, run 23). The array check, with a ``BUFx4_ASAP7_75t_R`` driver on every input, found +21.91 ps over all paths at FF, so the chip must drive the AXI4-Lite and scan inputs no faster than that buffer at zero delay. The same session gave +1.06 ps for the 1.6 GHz grade and +2.72 ps for the derivative, and release 1.0 missed by 4.24 ps on ``scan_in[1]``.
+- With no driving cell and 0 ps of input delay, hold at FF misses by 1.93 ps on ``s_axi_awaddr[6]`` into the write address register and by 1.04 ps on ``scan_in[4]`` at a flip-flop of chain 4 (OpenSTA on the views' netlist and FF SPEF under the timing model's constraints, run 24). The array check, with a ``BUFx4_ASAP7_75t_R`` driver on every input, found +22.49 ps over all paths at FF, so the chip must drive the AXI4-Lite and scan inputs no faster than that buffer at zero delay. The same session gave -2.26 ps for the 1.6 GHz grade (``s_axi_wdata[16]``) and +2.23 ps for the derivative; release 1.3 missed by 1.12 ps.
 - The time of a table load was not measured.
 
 Estimates
@@ -331,34 +333,34 @@ The worst of them, from the view logs:
      - TT
      - FF
    * - into a macro, setup
-     - 242.48
-     - 377.05
-     - 450.27
+     - 220.28
+     - 367.86
+     - 437.85
    * - into a macro, hold
-     - 57.98
-     - 26.24
-     - 6.04
+     - 62.38
+     - 28.87
+     - 6.16
    * - out of a macro, setup
-     - 107.36
-     - 214.86
-     - 272.30
+     - 141.66
+     - 231.11
+     - 281.12
    * - out of a macro, hold
-     - 138.24
-     - 154.65
-     - 161.14
+     - 140.49
+     - 156.35
+     - 160.88
 
 The block's worst setup path at SS does not pass through a macro.
-Its worst hold path between registers at FF ends at an SRAM data input (+6.04 ps), and its worst setup path at FF starts at a macro output (+272.30 ps), so both of these slacks are estimates.
+Its worst hold path at FF in sign-off ends at an SRAM data input (+2.0 ps; +6.16 ps in the view log's timing of the views' SPEF), so the block's hold slack is an estimate.
 None of the interface figures above rests on the SRAM view.
 
 The 1.6 GHz grade
 -----------------
 
-Release 2.1 is the same macro at 1.6 GHz: ``clk`` at 625 ps and ``ctl_clk`` at 1,250 ps.
+Release 2.2 is the same macro at 1.6 GHz: ``clk`` at 625 ps and ``ctl_clk`` at 1,250 ps.
 Its outline, pins, pin order and supply straps are release 1.3's, so the array is placed as above, and its views stand in ``build/cisticola_attn_1g6/views`` under the same names.
-Release 2.1 differs from release 2.0 only in its spare cells, whose logic gates are SLVT of x1 drive or more. The layout was built again around them, and its clock arrives about 18 ps later at SS than release 2.0's, so a chip must take the figures of the release it holds.
+Its spare cells are release 2.1's, whose logic gates are SLVT of x1 drive or more, and its layout is new (run 24), so a chip must take the figures of the release it holds.
 An array holds four instances of one grade, since the array check ran on one grade's views.
-The figures below come from the release run of release 2.1 (run 22).
+The figures below come from run 24.
 
 .. list-table::
    :header-rows: 1
@@ -369,37 +371,38 @@ The figures below come from the release run of release 2.1 (run 22).
      - latest sink (ps)
      - skew over all sinks (ps)
    * - SS
-     - 261.7
-     - 273.8
-     - 308.7
-     - 29.0
+     - 250.9
+     - 270.4
+     - 307.6
+     - 42.3
    * - TT
-     - 198.4
-     - 206.1
-     - 229.2
-     - 23.5
+     - 192.5
+     - 202.2
+     - 224.8
+     - 26.0
    * - FF
-     - 164.5
-     - 167.4
-     - 188.2
-     - 23.3
+     - 161.1
+     - 163.0
+     - 185.5
+     - 22.1
 
 - The port budgets are 250 ps for the buses and 785 ps for AXI4-Lite, against the 625 ps and 1,250 ps clocks.
-- Between instances the array check found +127.34 ps of setup and +170.55 ps of hold at SS, and +366.85 ps of setup and +76.58 ps of hold at FF, with the assumptions above. Flat timing of four instances from the routed netlist and each instance's SPEF (``make check-flat-array``) found +128.13 ps of setup at SS and +76.58 ps of hold at FF between instances, within 0.8 ps of the models.
-- The chip tree must therefore deliver ``clk`` to each instance at most 76.5 ps later and at most 127.3 ps earlier than to its west neighbour.
-- The worst crossings between the clocks inside the block have +29.43 ps (``ctl_clk`` to ``clk``) and +80.25 ps (``clk`` to ``ctl_clk``) of setup at SS, and +16.78 ps (``ctl_clk`` to ``clk``) and +31.16 ps (``clk`` to ``ctl_clk``) of hold at FF. The chip tree must therefore deliver ``ctl_clk`` to each instance at most 29.4 ps later and at most 16.7 ps earlier than ``clk`` to the same instance.
-- Sign-off measured a static drop of 1.49% on ``VDD`` and 1.48% on ``VSS`` inside the block at 136.6 mW, so the chip's own drop must stay within 0.51% on ``VDD`` and 0.52% on ``VSS``.
-- Hold inside the block is +3.3 ps at FF, timed alone. Timed flat, the worst hold inside an instance is +6.09 ps at FF, at an SRAM data input (an estimate), and the worst setup inside an instance +12.16 ps at SS, 3.5 ps under the block's sign-off because the views' SPEF carries more capacitance than the sign-off command's extraction (run 19).
-- Chains 0 to 14 hold 1,449 or 1,450 ``clk`` flip-flops and chain 15 the 409 ``ctl_clk`` flip-flops, spare flip-flops included; chains 0, 9 and 15 invert from input to output (run 23).
-- For release 2.0 (run 16) the bounds were 75.7 and 103.1 ps for ``clk``, the smaller of its model check and its flat timing (run 19).
+- Between instances the array check found +166.31 ps of setup and +157.52 ps of hold at SS, and +371.42 ps of setup and +67.90 ps of hold at FF, with the assumptions above. Flat timing of four instances from the routed netlist and each instance's SPEF (``make check-flat-array``) found +167.10 ps of setup at SS and +67.90 ps of hold at FF between instances, within 0.8 ps of the models.
+- The chip tree must therefore deliver ``clk`` to each instance at most 67.9 ps later and at most 166.3 ps earlier than to its west neighbour.
+- The worst crossings between the clocks inside the block have +39.41 ps (``ctl_clk`` to ``clk``) and +92.33 ps (``clk`` to ``ctl_clk``) of setup at SS, and +21.72 ps (``ctl_clk`` to ``clk``) and +53.49 ps (``clk`` to ``ctl_clk``) of hold at FF. The chip tree must therefore deliver ``ctl_clk`` to each instance at most 39.4 ps later and at most 21.7 ps earlier than ``clk`` to the same instance.
+- Sign-off measured a static drop of 1.46% on ``VDD`` and 1.43% on ``VSS`` inside the block at 137.4 mW, so the chip's own drop must stay within 0.54% on ``VDD`` and 0.57% on ``VSS``.
+- Hold inside the block is +3.2 ps at FF, timed alone, at an SRAM data input (an estimate). Timed flat, the worst hold inside an instance is +6.13 ps at FF, and the worst setup inside an instance +15.12 ps at SS, 4.9 ps under the block's sign-off because the views' SPEF carries more capacitance than the sign-off command's extraction.
+- Chains 0 to 14 hold 1,449 or 1,450 ``clk`` flip-flops and chain 15 the 409 ``ctl_clk`` flip-flops, spare flip-flops included; chains 0 and 15 invert from input to output.
+- ``scan_en`` in shift mode has +6.36 ns of setup at SS and +66.8 ps of hold at FF.
+- For release 2.1 (run 22) the bounds were 76.5 and 127.3 ps for ``clk`` and 29.4 and 16.7 ps for ``ctl_clk``.
 
 The one-pipe derivative
 -----------------------
 
-Release 3.0 is the macro ``cisticola_attn_p1``, the same design with ``PIPES`` = 1, for a chip that places eight instances in a row, west to east, abutted with nothing between them, one head each.
+Release 3.1 is the macro ``cisticola_attn_p1``, the same design with ``PIPES`` = 1, for a chip that places eight instances in a row, west to east, abutted with nothing between them, one head each.
 It has the ports, the clocks, the port budgets and the pass-through of ``cisticola_attn`` at 1.4 GHz, and its own outline, pins and supply straps.
 Its views stand in ``build/cisticola_attn_p1/views`` under the name ``cisticola_attn_p1``, so a library may hold both macros, but an array holds eight instances of one macro.
-The figures below come from the release run of release 3.0 (run 18).
+The figures below come from run 24, which built release 3.1 with its new layout.
 
 Placing the array
 ~~~~~~~~~~~~~~~~~
@@ -451,25 +454,26 @@ Clocks, timing and power
      - latest sink (ps)
      - skew over all sinks (ps)
    * - SS
-     - 223.9
-     - 228.7
-     - 269.4
-     - 27.1
+     - 234.7
+     - 231.5
+     - 281.9
+     - 30.0
    * - TT
-     - 171.0
-     - 175.4
-     - 200.3
-     - 20.7
+     - 180.1
+     - 177.1
+     - 209.8
+     - 22.0
    * - FF
-     - 142.5
-     - 145.4
-     - 164.3
-     - 18.1
+     - 151.0
+     - 146.3
+     - 172.7
+     - 18.5
 
-- The array check timed eight instances from the models at SS and FF with the assumptions of the two-pipe array above. Between instances it found +206.88 ps of setup and +150.72 ps of hold at SS, and +441.26 ps of setup and +69.47 ps of hold at FF; over all paths +130.15 and +49.76 ps at SS and +282.19 and +20.61 ps at FF.
-- The chip tree must therefore deliver ``clk`` to each instance at most 69.4 ps later and at most 206.8 ps earlier than to its west neighbour, and ``ctl_clk`` to each instance at most 43.9 ps later and at most 14.6 ps earlier than ``clk`` to the same instance (the worst crossing hold slacks, both at FF).
-- Sign-off measured a static drop of 1.28% on ``VDD`` and 1.14% on ``VSS`` inside the block at 63.3 mW, so the chip's own drop must stay within 0.72% on ``VDD`` and 0.86% on ``VSS``.
-- Hold inside the block is +4.0 ps at FF, timed alone, at an SRAM data input (an estimate).
+- The array check timed eight instances from the models at SS and FF with the assumptions of the two-pipe array above. Between instances it found +212.24 ps of setup and +167.55 ps of hold at SS, and +442.56 ps of setup and +72.78 ps of hold at FF; over all paths +138.80 and +61.50 ps at SS and +286.48 and +24.95 ps at FF.
+- The chip tree must therefore deliver ``clk`` to each instance at most 72.7 ps later and at most 212.2 ps earlier than to its west neighbour, and ``ctl_clk`` to each instance at most 41.5 ps later and at most 12.3 ps earlier than ``clk`` to the same instance (the worst crossing hold slacks, both at FF). Release 3.0's bounds were 69.4 and 206.8 ps for ``clk`` and 43.9 and 14.6 ps for ``ctl_clk``.
+- Sign-off measured a static drop of 1.18% on ``VDD`` and 1.02% on ``VSS`` inside the block at 63.6 mW, so the chip's own drop must stay within 0.82% on ``VDD`` and 0.98% on ``VSS``.
+- Hold inside the block is +4.4 ps at FF, timed alone, at an SRAM data input (an estimate).
+- ``scan_en`` in shift mode has +6.22 ns of setup at SS and +86.4 ps of hold at FF.
 - The models are written with ``scan_mode`` free and the reset bypass arc of both reset synchronizers cut, so they carry arcs from ``scan_mode``. The chip's functional constraints hold ``scan_mode`` at 0, which removes them.
 
 Feeder, heads and scan
@@ -479,11 +483,11 @@ Feeder, heads and scan
 - Each instance has one pipe, and software gives instance k the head that the chip assigns it, one of 0 to 7, each exactly once. ``INFO`` [3:0] reads 1, and pipe 1's registers answer SLVERR.
 - The feeder rules of the two-pipe array hold, with the result bus entering instance 0 idle and the sink after instance 7.
 - A pipe's table load takes the same 1,215 ``ctl_clk`` cycles at least, and with one pipe an instance loads one table.
-- Chains 0 to 14 hold 779 or 780 ``clk`` flip-flops and chain 15 the 391 ``ctl_clk`` flip-flops, spare flip-flops included. Chains 0, 4, 6, 7, 9, 10, 12, 13 and 15 invert from input to output (run 23).
+- Chains 0 to 14 hold 779 or 780 ``clk`` flip-flops and chain 15 the 391 ``ctl_clk`` flip-flops, spare flip-flops included. Chains 5, 8, 11 and 14 do not invert from input to output, and the other twelve do.
 
 Views and checks
 ~~~~~~~~~~~~~~~~
 
 The views are those of the two-pipe macro under the name ``cisticola_attn_p1``, and the release note lists them with their checksums.
-On the release build the models met full timing within 0.84 ps at every corner (``make check-liberty``), the pitch equalled the abstract's width and 3,759 east pins joined their partners directly (``make check-array``), and the 537 pin pairs were level on the abstract (``make check-abstract``).
-Flat timing of eight instances from the routed netlist and each instance's SPEF (``make check-flat-array``, run 19) met setup and hold at SS and FF: between instances +207.49 ps of setup at SS and +69.54 ps of hold at FF, within 0.61 ps of the array check, and inside an instance +14.64 ps of setup at SS and +6.17 ps of hold at FF, an SRAM data input (an estimate).
+In run 24 the models met full timing within 0.74 ps at every corner (``make check-liberty``), the pitch equalled the abstract's width and 3,759 east pins joined their partners directly (``make check-array``), and the 537 pin pairs were level on the abstract (``make check-abstract``).
+Flat timing of eight instances from the routed netlist and each instance's SPEF (``make check-flat-array``) met setup and hold at SS and FF: between instances +213.05 ps of setup at SS and +72.79 ps of hold at FF, within 0.81 ps of the array check, and inside an instance +12.01 ps of setup at SS and +6.08 ps of hold at FF.

@@ -174,7 +174,7 @@ The routed block has 42.7 ps of skew over all sinks at SS, with the SRAM clock p
 
 Each reset passes through two flip-flops on its own clock for assertion and release, and the flip-flops after them reset synchronously, since ASAP7's scan flip-flops have no asynchronous reset.
 The scan bypass after the two flip-flops is built from kit cells, so that with ``scan_mode`` at 0 the raw reset meets a gate whose output is constant and reaches nothing but the first flip-flop.
-In ``shift`` both clock ports run at 100 MHz, ``scan_en`` and ``scan_mode`` are 1, the reset synchronizers are bypassed and the clock gates are open.
+In ``shift`` both clock ports run at 100 MHz, ``scan_mode`` is 1, the reset synchronizers are bypassed and the clock gates are open. ``scan_en`` is left free there and timed like the other scan inputs, a fifth of the period on ``clk``, since the tester drops it before each capture pulse and raises it after.
 In ``func`` both scan inputs are 0 by case analysis.
 
 Scan uses 16 chains, each in one clock domain: 15 on ``clk`` with lengths within 10% of each other, and one shorter chain on ``ctl_clk``.
@@ -357,7 +357,7 @@ Timing budgets
 
 - The port budgets count from the mean clock arrival at the registers, so the block's insertion delay cancels against the neighbour's. A bus input has 714 - 250 - 21 = 443 ps less the derate from its pin to the west register, and a bus output the same from the east register.
 - The minimum port delay is 0 ps, so every west input needs hold cells, and every SRAM input needs them at FF.
-- Hold cells are budgeted at 3,000. Release 1.3 has 2,392, mostly at the SRAM inputs and the west inputs. They are release 1.2's (run 10), since the ECO of release 1.3 added no cell. Release 1.0 had 2,498. The first estimate of about 5,400 (4,400 at the SRAM inputs, 1,000 at the west inputs) assumed the SRAMs clocked with their launching flip-flops. The layouts before the tree and repair changes spent 15,000 to 16,600, because the repair padded ends that already met the margin and the scan chains ran between leaves far apart in arrival.
+- Hold cells are budgeted at 3,000. Release 1.4 has 2,587 (run 24). Release 1.3 had 2,392, mostly at the SRAM inputs and the west inputs; they were release 1.2's (run 10), since the ECO of release 1.3 added no cell. Release 1.0 had 2,498. The first estimate of about 5,400 (4,400 at the SRAM inputs, 1,000 at the west inputs) assumed the SRAMs clocked with their launching flip-flops. The layouts before the tree and repair changes spent 15,000 to 16,600, because the repair padded ends that already met the margin and the scan chains ran between leaves far apart in arrival.
 - Both trees are built to one insertion delay, at most 380 ps. The ``ctl_clk`` tree is far smaller than the ``clk`` tree, so buffers ahead of its root bring its mean arrival to that of ``clk``.
 - The 5% derate on a 300 ps tree costs about 30 ps of every path, so the RTL stages are built for about 450 to 500 ps of logic.
 

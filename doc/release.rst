@@ -1,7 +1,245 @@
 Releases
 ========
 
-Each release stays at its own commit. Run 23 signed off all three current macros, releases 1.3, 2.1 and 3.0, at one commit of main (2b08635), with the same routed DEF and views as each release, the GDS aside, whose header holds its date.
+Each release stays at its own commit. Releases 1.4, 2.2 and 3.1 are the current macros, all three signed off at one commit of main, b6a30b2 (run 24).
+
+Releases 1.4, 2.2 and 3.1
+-------------------------
+
+Releases 1.4, 2.2 and 3.1 carry two repairs into every macro: the 1.4 GHz and 1.6 GHz grades of ``cisticola_attn`` and the one-pipe derivative ``cisticola_attn_p1``.
+
+- The AXI4-Lite slave no longer takes a read while one half of a write is held, so a read waits for every write whose address or data was presented before it or in the same cycle (interface note, Register map). Before, a read presented behind a second write's address was served ahead of that write and returned the old value.
+- Shift mode times ``scan_en`` like the other scan inputs, a fifth of the 10 ns period on ``clk``, where it was held at 1 by case analysis and bounded in no mode. Its tree meets the bound with nanoseconds to spare.
+
+Each layout is new, from the whole flow on the RTL; release 1.4 is no longer an ECO of release 1.2, so all its masks change.
+Outlines, pins, pin order and supply straps are those of releases 1.3, 2.1 and 3.0, and the two-pipe grades' pins equal release 1.3's.
+Clock arrivals, array margins and crossing bounds are each release's own (integration notes); release 1.4 allows ``ctl_clk`` at most 9.3 ps of lead on ``clk`` at an instance, against 16.6 ps for release 1.3.
+Releases 1.3, 2.1 and 3.0 stay as they are at their commits, with the read-ordering fault.
+
+Source and sign-off of 1.4, 2.2 and 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.4
+     - 2.2
+     - 3.1
+   * - macro and grade
+     - ``cisticola_attn``, 1.4 GHz, ``signoff/cisticola_attn.toml``
+     - ``cisticola_attn``, 1.6 GHz, ``signoff/cisticola_attn_1g6.toml`` with ``grades/cisticola_attn_1g6.tcl``
+     - ``cisticola_attn_p1``, 1.4 GHz, ``signoff/cisticola_attn_p1.toml`` with ``grades/cisticola_attn_p1.tcl``
+   * - commit
+     - b6a30b2
+     - b6a30b2
+     - b6a30b2
+   * - RTL
+     - freeze 1.3 with the read-ordering repair (cc32466)
+     - the same
+     - the same, with the top ``rtl/cisticola_attn_p1.sv``
+   * - layout
+     - the whole flow from the RTL, no threshold swap
+     - the whole flow from the RTL at 625 ps, with the threshold swap stage and the SLVT x1 spares
+     - the whole flow from the RTL, with the floorplan of the plan's Derivative section
+   * - sign-off run
+     - ``make signoff`` in a clean checkout of b6a30b2, three side by side: SIGNOFF PASS, 28 checks passed each, and every own check passed (run 24)
+     - as 1.4
+     - as 1.4
+   * - routed DEF, MD5
+     - 385cd7cdf56dca701f453c8446a11e1d
+     - 3e08783ff1dc0cfde18f20305cf78c88
+     - da41d413d368d65c73e5444bf88087c4
+   * - views
+     - ``build/cisticola_attn/views`` of that run
+     - ``build/cisticola_attn_1g6/views``
+     - ``build/cisticola_attn_p1/views``
+
+.. image:: layout_p1.png
+   :alt: routed layout of the one-pipe derivative, Q, K and V macros along the north edge and the bias macro on the south edge
+
+The picture is the derivative of release 3.1 (139.2 x 208.8 um, ``make GRADE=cisticola_attn_p1 pictures doc/layout_p1.png``) at the scale of the two-pipe picture in the README, drawn from the final layout of run 24: the six Q, K and V macros along the north edge, the bias macro on the south edge, and the logic below the row.
+
+The view tables were written by ``make release-record`` on that run's build after it ended; ``--record`` had rewritten ``runs/signoff.csv`` with the run's figures, the one changed file that the tables name.
+
+Targets and results of 1.4, 2.2 and 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from run 24 (commit b6a30b2) and its own checks. Requirements in brackets are the 1.6 GHz grade's or the derivative's where they differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - requirement
+     - 1.4
+     - 2.2
+     - 3.1
+     - status
+   * - clock at SS, 0.63 V, 100 C
+     - 714 ps [625 ps], setup uncertainty 21 ps, 5% OCV
+     - setup +25.2 ps over 116,406 endpoints, both modes
+     - +20.0 ps over 116,406
+     - +16.8 ps over 63,775
+     - met
+   * - hold at FF
+     - hold uncertainty 8 ps
+     - +2.0 ps, at an SRAM data input (estimate)
+     - +3.2 ps, the same
+     - +4.4 ps, the same
+     - met
+   * - bus and AXI4-Lite port budgets
+     - 250 ps and 785 ps in and out
+     - sign-off ``sdc`` and ``slack`` pass; port skew 13.8 ps at SS against 35.7
+     - pass; 13.2 ps against 31.2
+     - pass; 12.3 ps against 35.7
+     - met
+   * - ``scan_en`` in shift mode
+     - a fifth of 10 ns on ``clk``, minimum 0, at SS and FF
+     - setup +5.90 ns at SS (sign-off), hold +90.5 ps at FF (``scripts/scan_enable_paths.tcl``)
+     - +6.36 ns, +66.8 ps
+     - +6.22 ns, +86.4 ps
+     - met
+   * - clock insertion delay, latest sink at SS, TT, FF
+     - at most 380 ps
+     - 301.2, 224.7, 185.3 ps (``make check-clock-tree``)
+     - 307.6, 224.8, 185.5 ps
+     - 281.9, 209.8, 172.7 ps
+     - met
+   * - clock skew over all sinks at SS, TT, FF, both modes
+     - at most 60 ps
+     - 36.1, 26.4, 23.2 ps
+     - 42.3, 26.0, 22.1 ps
+     - 30.0, 22.0, 18.5 ps
+     - met
+   * - SLVT share
+     - at most 28% of cells
+     - 1.1%, 1,265 cells, all in the clock tree (``make check-vt``)
+     - 2.3%, 2,749, 1,340 of them in the clock tree
+     - 1.1%, 701, all in the clock tree
+     - met
+   * - outline
+     - 194.076 x 291.114 um, at most 56,500 um2 [derivative 139.212 x 208.818 um, at most 29,100 um2]
+     - 56,498 um2, 63.1% at the floorplan, 67.0% placed (``make check-floorplan``)
+     - 56,498 um2, 64.1%, 67.9%
+     - 29,070 um2, 63.0%, 67.4%
+     - met
+   * - pins
+     - two-pipe grades identical to release 1.3's; every east bus pin level with its west partner
+     - ``PINS EQUAL: 1221 pins`` (``make check-pins-release``), 537 pairs level
+     - the same
+     - 537 pairs level (``make check-abstract``)
+     - met
+   * - layers
+     - signals M1 to M7, power on M8 and M9
+     - sign-off ``routing``: 0 nets above M7, supply pins on M9
+     - the same
+     - the same
+     - met
+   * - workload power at TT
+     - at most 135 mW [1.6 GHz 154, derivative 67.5]
+     - 120.72 mW (estimate, the SRAM view is typical only)
+     - 137.36 mW
+     - 63.57 mW
+     - met
+   * - static IR drop
+     - within 2% per rail at 1.5 mW per SRAM
+     - VDD 1.15%, VSS 1.05% (estimate)
+     - 1.46%, 1.43%
+     - 1.18%, 1.02%
+     - met
+   * - throughput
+     - at most 17,000 cycles per head per window
+     - 16,655 (``bench_window_cycles``)
+     - 16,655
+     - 16,641
+     - met
+   * - size
+     - about 80,000 cells and 14 SRAMs [derivative at most 110,000 cells, 7 SRAMs]
+     - 101,612 synthesized cells, 14 SRAMs
+     - 108,148, 14 SRAMs
+     - 54,052, 7 SRAMs
+     - two-pipe over the estimate
+   * - Liberty models at SS, TT and FF
+     - port setup, hold and clock-to-output within 5 ps of full timing
+     - within 1.29 ps (``make check-liberty``)
+     - within 1.29 ps
+     - within 0.74 ps
+     - met
+   * - abutted instances from the models
+     - setup and hold met at SS and FF; four [derivative eight]
+     - between instances +176.65 and +161.63 ps at SS, +427.96 and +68.94 ps at FF (``make check-array``, estimate)
+     - +166.31 and +157.52, +371.42 and +67.90 ps
+     - +212.24 and +167.55, +442.56 and +72.78 ps
+     - met
+   * - abutted instances, flat
+     - setup at SS and hold at FF met, from the routed netlist and each instance's SPEF
+     - between instances +177.42 and +68.99 ps, inside an instance +21.21 and +6.14 ps (``make check-flat-array``, estimate)
+     - +167.10 and +67.90, inside +15.12 and +6.13 ps
+     - +213.05 and +72.79, inside +12.01 and +6.08 ps
+     - met
+   * - DRC
+     - sign-off ``drc`` on a fifth of the die's 10 um windows
+     - 0 judged markers, 53,851 markers in rules that stock blocks break too, and the GDS holds every wire, via, pin and cell of the database
+     - 0, 53,901
+     - 0, 26,679
+     - met
+   * - LVS
+     - sign-off ``lvs``
+     - 0 opens of 122,099 nets, 0 shorts, 0 of 1,221 ports without a label, 0 n-wells without a tap
+     - 0 of 126,955, 0, 0, 0
+     - 0 of 65,726, 0, 0, 0
+     - met
+   * - scan
+     - 16 chains at 100 MHz, 15 on ``clk`` within 10%, one on ``ctl_clk``, and the flush
+     - 15 chains of 1,449 or 1,450 and one of 409, 0 wrong bits (``make scan-flush``)
+     - the same
+     - 15 of 779 or 780 and one of 391, 0 wrong bits
+     - met
+   * - spare cells
+     - the plan's cells, at most 35 um from logic and 30 um from control registers
+     - 1,092 intact; 32.0 and 22.5 um
+     - 1,092, SLVT x1 logic spares; 32.0 and 26.1 um
+     - 816; 23.7 and 16.3 um
+     - met
+   * - hold cells
+     - at most 3,000 [derivative 2,000]
+     - 2,587
+     - 2,477
+     - 1,615
+     - met
+   * - metal-only change of the error stop's size at 625 ps
+     - 1.6 GHz grade only
+     - 
+     - the spare plan met it on the grade's layout of RTL freeze 1.1 (run 21); not tried on release 2.2
+     - 
+     - met (run 21)
+
+Views of 1.4, 2.2 and 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each view is listed with its size and SHA-256.
+
+Release 1.4:
+
+.. include:: ../runs/release_views_1_4.rst
+
+Release 2.2:
+
+.. include:: ../runs/release_views_2_2.rst
+
+Release 3.1:
+
+.. include:: ../runs/release_views_3_1.rst
+
+Known limits of 1.4, 2.2 and 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Hold at FF is +2.0, +3.2 and +4.4 ps in the block alone, at SRAM data inputs, and rests on the typical-only SRAM view.
+- With no driving cell and 0 ps of input delay, hold at FF misses by up to 1.93 ps (1.4) and 2.26 ps (2.2) at AXI4-Lite inputs; the chip drives them no faster than ``BUFx4_ASAP7_75t_R`` (integration notes, Not checked).
+- No metal-only change was tried on these layouts. The spares of releases 1.4 and 3.1 are the weak ones of release 1.2's plan, and those of release 2.2 the SLVT x1 plan of release 2.1.
+- The derivative's timing models carry arcs from ``scan_mode`` that the chip's case analysis must remove.
+- The four surviving mutants of the sign-off check in the two-pipe grades, the typical-only SRAM views and the views' SPEF, about 8% above sign-off's extraction, stand as in the earlier releases.
 
 Release 2.1
 -----------
@@ -204,11 +442,6 @@ Source and sign-off of 3.0
 
 No RTL file of the two-pipe macro changed for the derivative, and the 1.6 GHz grade built from the derivative's flow gives release 2.0's routed DEF byte for byte (run 17).
 
-.. image:: layout_p1.png
-   :alt: routed layout of the one-pipe derivative, Q, K and V macros along the north edge and the bias macro on the south edge
-
-The picture is the derivative of release 3.0 (139.2 x 208.8 um, ``make doc/layout_p1.png``) at the scale of the two-pipe picture in the README, drawn from the final layout of its release run (run 18): the six Q, K and V macros along the north edge, the bias macro on the south edge, and the logic below the row.
-
 Targets and results of 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -410,7 +643,7 @@ Source and sign-off of 1.3
      - 120.18 mW, against the goal of at most 135 mW (estimate)
 
 No base layer and nothing above M7 changes.
-The RTL has not changed since freeze 1.3, so main still builds release 1.3 as the ECO of release 1.2 (``make gds``), and CI does so on every run.
+Up to def1304 main built release 1.3 as the ECO of release 1.2 (``make gds``), and CI did so on every run; run 23 signed it off that way at 2b08635.
 
 Targets and results of 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -693,3 +926,4 @@ Its record by commit:
 - eed1424: passed in 43 minutes, before the grades ran side by side, beside a release run (run 18).
 - 76dd29c, release 2.1: CI builds both grades and the derivative, and runs the 1.6 GHz grade's and the derivative's steps beside the 1.4 GHz grade's, each at 4 threads. It passed in 27 minutes (function checks 1,060 s, the 1.6 GHz grade 501 s and the derivative 1,381 s beside them), while release 2.1's run shared the machine.
 - 3701b65 (after run 23's commit 2b08635): passed in 30 min 4 s (1,804 s) on an otherwise idle machine, the first measure with nothing beside it, and 059bfe3 in 27 min 24 s (1,644 s), also alone (run 23).
+- f45ac01 (run 24's commit b6a30b2 and one more script): passed in 31 min 17 s (1,877 s), with the last own checks of run 24 and two power reports beside it. The 1.4 GHz grade's flow step now builds from the RTL (248 s).

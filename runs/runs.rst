@@ -219,6 +219,16 @@ The sign-off figures name other areas: ``cell_area_um2`` is the standard cells a
      - 0
      - 38,508, 69%
      - :doc:`22_release_2_1`
+   * - 24
+     - RTL cc32466 (read-ordering repair), ``scan_en`` timed in shift mode; the three macros, each the whole flow from the RTL (``make signoff`` at b6a30b2)
+     - GDS, SIGNOFF PASS, own checks pass, for all three
+     - 1.4 GHz +21.2 (sign-off +25.2), 1.6 GHz +14.2 (+20.0), derivative +11.8 (+16.8)
+     - 0
+     - +6.2 (sign-off +2.0), +6.2 (+3.2), +6.1 (+4.4)
+     - see below
+     - 0
+     - 37,971, 68%; 38,518, 69%; 19,596, 68%
+     - :doc:`24_read_order_layouts`
 
 Run 9 rebuilt the held-row survivor of the mutant check and made no layout, so it has no row in this table.
 Its record is "Run 9: the held-row mutant rebuilt".
@@ -230,3 +240,4 @@ Run 19 timed the views of releases 1.3, 2.0 and 3.0 flat and made no layout; its
 Run 20 signed off the derivative against its new die-area goal with the layout of release 3.0, byte for byte, so it has no row either.
 Runs 21 and 22 are of the 1.6 GHz grade. The routed ECO stage's incremental global route reported 28 (run 21) and 32 (run 22) tracks of overflow left in the routes kept in memory, and detailed routing ended with no violation.
 Run 23 signed off all three configurations at one commit of main (2b08635) and rebuilt the layouts of releases 1.3, 2.1 and 3.0 byte for byte, so it has no row either; its record is "Run 23: every macro signed off at one commit of main".
+Run 24 laid out all three configurations again. The global route of the routing stage left 39, 39 and 2 gcell edges over their adjusted capacity, all with free tracks, and detailed routing ended with no violation in each.
