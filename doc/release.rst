@@ -926,4 +926,4 @@ Its record by commit:
 - eed1424: passed in 43 minutes, before the grades ran side by side, beside a release run (run 18).
 - 76dd29c, release 2.1: CI builds both grades and the derivative, and runs the 1.6 GHz grade's and the derivative's steps beside the 1.4 GHz grade's, each at 4 threads. It passed in 27 minutes (function checks 1,060 s, the 1.6 GHz grade 501 s and the derivative 1,381 s beside them), while release 2.1's run shared the machine.
 - 3701b65 (after run 23's commit 2b08635): passed in 30 min 4 s (1,804 s) on an otherwise idle machine, the first measure with nothing beside it, and 059bfe3 in 27 min 24 s (1,644 s), also alone (run 23).
-- f45ac01 (run 24's commit b6a30b2 and one more script): passed in 31 min 17 s (1,877 s), with the last own checks of run 24 and two power reports beside it. The 1.4 GHz grade's flow step now builds from the RTL (248 s).
+- f45ac01 (run 24's commit b6a30b2 and one more script): passed in 31 min 17 s (1,877 s), with the last own checks of run 24 and two power reports beside it. The 1.4 GHz grade's flow step now builds from the RTL (248 s). 6fe8d9a (documents only after f45ac01): passed in 28 min 31 s (1,711 s) alone on the machine (run 24).

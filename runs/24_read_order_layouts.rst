@@ -294,6 +294,8 @@ CI
 ``.ci/run`` in a fresh clone of f45ac01 (the code of b6a30b2 and ``scripts/scan_enable_paths.tcl``), with an empty build folder and ``HOME`` empty, passed in 31 min 17 s (1,877 s). The machine was not idle: the last own checks of the two two-pipe sign-offs and two own power reports ran beside it.
 The 1.4 GHz grade's steps ran in series: function checks 1,292 s, gate checks 67 s, flow 248 s (now from the RTL, where it rebuilt release 1.2 and patched it before), early check 207 s, floorplan 14 s, equivalence 44 s. The 1.6 GHz grade's steps (636 s) and the derivative's (1,705 s) ran beside them.
 
+A second run, on 6fe8d9a (this record's commit, documents only after f45ac01), alone on the machine with an empty build folder and ``HOME``, passed in 28 min 31 s (1,711 s): the 1.4 GHz grade's function checks 1,193 s, gates 65 s, flow 192 s, early 202 s, floorplan 15 s and equivalence 40 s in series, the 1.6 GHz grade's steps 578 s and the derivative's 1,532 s beside them.
+
 Not run
 -------
 
